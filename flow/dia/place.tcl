@@ -43,6 +43,12 @@ if {$step eq "global"} {
   stage_start 3_detail_place
   set_thread_count $thread_count
   read_stage 2_stitch
+  # Electrical repair: the timing-driven global placement leaves high-fanout
+  # nets on weak drivers (an INVx1 driving a 64-bit result bus into the 24
+  # tracker entries took 480 ps), so slew, capacitance and fanout are
+  # repaired here, ahead of the scan-aware legalisation.
+  estimate_parasitics -placement
+  repair_design
   lassign [fence_new_cells] joined left
   puts "region: $joined cells joined the fence, $left left it"
   detailed_placement -max_displacement $detail_max_displacement
