@@ -6,3 +6,8 @@ tracker24_place,580268a,3_detail_place,-159.2,-1709.6,14.3,n/a,n/a,12786.8
 tracker24_cts,580268a,4_cts,34.1,0.0,14.3,n/a,n/a,12971.5
 tracker24_route,580268a,5_route,127.8,0.0,14.9,0,0,13020.3
 tracker24_final,580268a,6_final,141.9,0.0,13.2,0,0,13020.3
+repair_place,4fdf285,3_detail_place,-36.0,-294.2,14.3,n/a,n/a,12825.2
+repair_cts,4fdf285,4_cts,51.3,0.0,14.5,n/a,n/a,12975.0
+repair_global_route,4fdf285,5_global_route,-1.4,-1.4,5.9,0,n/a,12975.0
+repair_route,4fdf285,5_route,86.2,0.0,15.1,0,0,13028.3
+repair_final,4fdf285,6_final,106.4,0.0,11.1,0,0,13028.3
