@@ -21,6 +21,20 @@ module dia_reset_sync (
     end
 
     // In test mode the reset port drives the domain directly, so scan controls it.
-    assign rst_n_sync = test_mode ? async_rst_n : second_stage;
+    // The bypass is one kit cell: synthesis had built it with a consensus term
+    // (async_rst_n OR second_stage) that no held value of test_mode blocks, so
+    // in the functional modes the raw reset reached every flop of the domain.
+    // With the AND-OR cell, test_mode low holds the raw reset's term at 0.
+    logic test_mode_n;
+
+    assign test_mode_n = !test_mode;
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1(test_mode),
+        .A2(async_rst_n),
+        .B1(test_mode_n),
+        .B2(second_stage),
+        .Y (rst_n_sync)
+    );
 
 endmodule
