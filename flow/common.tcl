@@ -53,6 +53,19 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance $::m9_resistance -capacitance 1e-10
 }
 
+# ELECTRICAL REPAIR
+# Each mode holds the static controls (scan_en, test_mode and the clamp
+# enable) by case analysis, which leaves their nets without a slew, so that
+# repair would pass over them. Sign-off checks slew on every net, so the holds
+# are lifted for the repair; the caller reads the constraints again after it.
+# The margins cover the gap between the placement estimate and extraction.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_pins u_pwr_seq.clamp_open_q*/QN]
+  estimate_parasitics -placement
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+}
+
 proc read_stage {name} {
   set db $::build_dir/$name.odb
   require_file $db "database of stage $name"

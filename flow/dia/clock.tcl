@@ -131,6 +131,15 @@ detailed_placement -max_displacement $detail_max_displacement
 set ::clock_tree_built 1
 read_timing
 read_shift_mode
+
+# ELECTRICAL REPAIR
+# The tree and the port buffers change the loads; the static controls' nets
+# (clamp enable, scan_en) are repaired here with their holds lifted.
+repair_electrical
+read_timing
+fence_new_cells_and_clocks
+detailed_placement -max_displacement $detail_max_displacement
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 fence_new_cells_and_clocks

@@ -47,8 +47,8 @@ if {$step eq "global"} {
   # nets on weak drivers (an INVx1 driving a 64-bit result bus into the 24
   # tracker entries took 480 ps), so slew, capacitance and fanout are
   # repaired here, ahead of the scan-aware legalisation.
-  estimate_parasitics -placement
-  repair_design
+  repair_electrical
+  read_constraints
   lassign [fence_new_cells] joined left
   puts "region: $joined cells joined the fence, $left left it"
   detailed_placement -max_displacement $detail_max_displacement

@@ -122,3 +122,5 @@ set place_pad 1
 
 # DETAILED PLACEMENT
 set detail_max_displacement {40 10}
+set repair_slew_margin 0 ;# percent of the limit kept free for what routing adds to the placement estimate
+set repair_cap_margin 0
