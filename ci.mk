@@ -1,6 +1,6 @@
 CI_DIR := build/ci
 CI_THREADS ?= 8
-CI_STEPS := tools views function synth flow gate_bad eqcheck early floorplan
+CI_STEPS := tools views function synth flow gate_bad eqcheck early floorplan checks
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after an earlier one failed, so that one run reports
@@ -45,7 +45,7 @@ ci_tools:
 ci_views:
 	python3 scripts/macro_views.py --out build/views
 
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci_function:
 	$(call signoff_run,ci_function,--only $(CI_FUNCTION_CHECKS))
@@ -67,6 +67,13 @@ ci_early:
 
 ci_floorplan:
 	@$(MAKE) --no-print-directory check_floorplan check_floorplan_bad
+
+# The project's own figure and latency checks, on the placed design, each
+# with its bad inputs.
+ci_checks:
+	@$(MAKE) --no-print-directory place
+	@$(MAKE) --no-print-directory check_figures FIGURES_DEF=$(PNR_DIR)/3_detail_place.def
+	@$(MAKE) --no-print-directory check_figures_bad check_latency check_latency_bad bumps_check
 
 # GATE
 # The gate runs at the end of global placement, and here again on the
