@@ -79,7 +79,10 @@ route_estimate: $(PNR_DIR)/3_detail_place.odb
 # The tree builder spends skew on timing unless a limit bounds it. Built
 # without regard to the data paths, the tree keeps the skew that the
 # specification asks over flops and SRAMs, and repair pays for setup.
-export CLOCK_TREE_ARGS ?= -max_skew 40 -no_timing
+# Leaves of 64 flops gave 67.9 ps of slew at the typical corner, over the
+# 60 ps that sign-off allows; the builder aims at 4/5 of -max_sink_slew,
+# which it reads at the slow corner.
+export CLOCK_TREE_ARGS ?= -max_skew 40 -no_timing -max_sink_slew 75
 
 # NETLIST SIMULATION
 # A run starts in its own folder, which holds files.f. The netlist runs in
