@@ -437,7 +437,9 @@ foreach entry $placed_chains port $ports {
   # other region output does.
   lassign [instance_center [lindex $order end]] tail_x tail_y
   if {$domain eq "region"} {
-    set clamp [new_cell $clamp_master "u_clamp.g_scan\[$chain\].u_and" $tail_x [expr {$fence_y0 - 1.0}]]
+    # The brackets are escaped as in the names that the netlist reader
+    # gives, so that the DEF, the netlist and extraction name the cell alike.
+    set clamp [new_cell $clamp_master "u_clamp.g_scan\\\[$chain\\\].u_and" $tail_x [expr {$fence_y0 - 1.0}]]
     [$clamp findITerm A] connect $net
     [$clamp findITerm B] connect $clamp_net
     set net [odb::dbNet_create $block "u_clamp.scan_out_$chain"]
