@@ -385,11 +385,19 @@ proc clock_port {net} {
   return ""
 }
 
-proc scan_loads {net} {
+# The scan inputs that a net reaches, also through buffers and inverters
+# that repair put on the way.
+proc scan_loads {net {depth 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads $iterm
+    } elseif {$depth < 4 && [$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend loads {*}[scan_loads [$out getNet] [expr {$depth + 1}]]
+        }
+      }
     }
   }
   return $loads
