@@ -58,12 +58,13 @@ proc read_constraints {} {
 # enable) by case analysis, which leaves their nets without a slew, so that
 # repair would pass over them. Sign-off checks slew on every net, so the holds
 # are lifted for the repair; the caller reads the constraints again after it.
-# The margins cover the gap between the placement estimate and extraction.
-proc repair_electrical {} {
+# The margins (percent of each limit) cover what the wires add beyond the
+# estimate from placement or from the global routes.
+proc repair_electrical {{parasitics placement} {slew_margin 0} {cap_margin 0}} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   unset_case_analysis [get_pins u_pwr_seq.clamp_open_q*/QN]
-  estimate_parasitics -placement
-  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  estimate_parasitics -$parasitics
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 proc read_stage {name} {

@@ -54,11 +54,16 @@ if {$overflow} {
 
 # GLOBAL ROUTE REPAIR
 # The routes' wires cost hold most in shift, where the scan paths are short,
-# so both repairs run again on them ahead of detailed routing.
+# so both repairs run again on them ahead of detailed routing. Slew and
+# capacitance are repaired first, on the routes' estimate, with the static
+# controls free.
 estimate_parasitics -global_routing
 set global_figures [timing_figures 5_global_route]
 write_stage_report 5_global_route [dict merge [design_figures] $global_figures [dict create global_route_overflow 0]]
 global_route -start_incremental
+repair_electrical global_routing $route_slew_margin $route_cap_margin
+read_timing
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 fence_new_cells_and_clocks

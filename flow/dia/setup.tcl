@@ -122,5 +122,8 @@ set place_pad 1
 
 # DETAILED PLACEMENT
 set detail_max_displacement {40 10}
-set repair_slew_margin 0 ;# percent of the limit kept free for what routing adds to the placement estimate
-set repair_cap_margin 0
+# At global route the estimate read 7 to 10% under sign-off's extracted slew
+# on the scan_en tree and the test_mode inverter, so the repair there keeps
+# 15% of each limit free.
+set route_slew_margin 15
+set route_cap_margin 15
