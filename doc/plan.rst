@@ -559,9 +559,14 @@ Grid and bumps
   the fence, and ``VSS`` is one mesh over the whole block.
 - Bumps lie on a 50 um array, and the sites alternate between ``VSS`` and a
   power rail in a checkerboard. Power sites over the region are ``VDD_DIR``
-  and the rest ``VDD``. The array's offset is set from the fence so that the
-  region holds as many sites as it can. Each bump is modelled as the feed
-  points where the M9 straps of its rail pass under a 20 um pad.
+  and the rest ``VDD``. The array's offset is chosen so that no cell lies
+  far from a pad of its own supply (the shortest such worst distance, 76 um
+  on the final floorplan), then for the most region pads. An offset chosen
+  for the region's pads alone left the always-on columns east and west of
+  the fence without a ``VDD`` pad north of the fence's lower edge, and the
+  drop there reached 2.45% (``VDD``) and 2.62% (``VSS``) at sign-off. Each
+  bump is modelled as the feed points where the M9 straps of its rail pass
+  under a 20 um pad.
 
 A 190 x 90 um region holds at most eight sites and gets about four
 ``VDD_DIR`` pads. The region draws about 37 mW (32 mW of SRAMs and about

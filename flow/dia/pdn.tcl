@@ -135,10 +135,10 @@ foreach net [list $power_net $region_power_net $ground_net] {
 }
 
 # BUMPS
-# Sites lie on a square array and alternate between ground and a supply. The
-# array's offset is chosen so that the region holds the most supply pads
-# whole, then the most always-on supply pads. Each pad feeds its net where
-# that net's top straps pass under it.
+# Sites lie on a square array and alternate between ground and a supply; a
+# supply site inside the fence feeds the region. The array's offset is
+# chosen below. Each pad feeds its net where that net's top straps pass
+# under it.
 proc bump_sites {offset_x offset_y ground_parity} {
   lassign [core_box] x0 y0 x1 y1
   set region [fence_box]
@@ -168,17 +168,74 @@ proc bump_sites {offset_x offset_y ground_parity} {
   return $sites
 }
 
+# The straps of each supply on the bump layer, as {x y0 y1} in microns.
+proc top_straps {net} {
+  set straps {}
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $::bump_layer} {
+        continue
+      }
+      lappend straps [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]] [microns [$box yMax]]]
+    }
+  }
+  return $straps
+}
+
+# The area that each supply serves, sampled on a square grid: ground the
+# whole core, the region's supply the fence, the always-on supply the rest.
+proc supply_samples {step} {
+  lassign [core_box] x0 y0 x1 y1
+  set region [fence_box]
+  set samples [dict create]
+  for {set x [expr {$x0 + $step / 2.0}]} {$x < $x1} {set x [expr {$x + $step}]} {
+    for {set y [expr {$y0 + $step / 2.0}]} {$y < $y1} {set y [expr {$y + $step}]} {
+      dict lappend samples $::ground_net [list $x $y]
+      if {[inside_box $x $y $region]} {
+        dict lappend samples $::region_power_net [list $x $y]
+      } else {
+        dict lappend samples $::power_net [list $x $y]
+      }
+    }
+  }
+  return $samples
+}
+
+# Static drop grows with the distance from a cell to the nearest pad of its
+# supply. The array is chosen first for the shortest such distance over all
+# three supplies (to the micron), counting only pads that a strap of their
+# net passes under, then for the most region pads held whole, then for the
+# most region and always-on pads.
 proc choose_bump_array {} {
+  set half [expr {$::bump_pad / 2.0}]
+  set straps [dict create]
+  foreach net [list $::power_net $::region_power_net $::ground_net] {
+    dict set straps $net [top_straps $net]
+  }
+  set samples [supply_samples $::bump_reach_step]
   set best {}
-  set best_score {-1 -1 -1}
+  set best_score {}
   for {set parity 0} {$parity < 2} {incr parity} {
     for {set ox 0.0} {$ox < $::bump_pitch} {set ox [expr {$ox + 1.0}]} {
       for {set oy 0.0} {$oy < $::bump_pitch} {set oy [expr {$oy + 1.0}]} {
         set whole 0
         set region_pads 0
         set core_pads 0
+        set pads [dict create]
         foreach site [bump_sites $ox $oy $parity] {
           lassign $site net x y inside
+          set fed 0
+          foreach strap [dict get $straps $net] {
+            lassign $strap strap_x strap_y0 strap_y1
+            if {abs($strap_x - $x) <= $half && $strap_y1 >= $y - $half && $strap_y0 <= $y + $half} {
+              set fed 1
+              break
+            }
+          }
+          if {!$fed} {
+            continue
+          }
+          dict lappend pads $net [list $x $y]
           if {$net eq $::region_power_net} {
             incr region_pads
             incr whole $inside
@@ -186,17 +243,49 @@ proc choose_bump_array {} {
             incr core_pads
           }
         }
-        set score [list $whole $region_pads $core_pads]
-        if {[lindex $score 0] > [lindex $best_score 0] ||
-            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1]) ||
-            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] == [lindex $best_score 1] && [lindex $score 2] > [lindex $best_score 2])} {
+        set reach 0.0
+        dict for {net points} $samples {
+          if {![dict exists $pads $net]} {
+            set reach 1e9
+            break
+          }
+          foreach point $points {
+            lassign $point px py
+            set nearest 1e9
+            foreach pad [dict get $pads $net] {
+              lassign $pad x y
+              set d [expr {hypot($x - $px, $y - $py)}]
+              if {$d < $nearest} {
+                set nearest $d
+              }
+            }
+            if {$nearest > $reach} {
+              set reach $nearest
+            }
+          }
+        }
+        set score [list [expr {-round($reach)}] $whole $region_pads $core_pads]
+        if {$best_score eq "" || [better $score $best_score]} {
           set best_score $score
           set best [list $ox $oy $parity]
         }
       }
     }
   }
+  puts [format "bumps: farthest cell %d um from a pad of its supply" [expr {-[lindex $best_score 0]}]]
   return $best
+}
+
+# Lexical comparison of two score lists, larger first.
+proc better {score other} {
+  foreach a $score b $other {
+    if {$a > $b} {
+      return 1
+    } elseif {$a < $b} {
+      return 0
+    }
+  }
+  return 0
 }
 
 proc feed_points {net x y} {

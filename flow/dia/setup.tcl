@@ -93,6 +93,7 @@ set m9_resistance 8.9e-3
 set bump_pitch 50.0
 set bump_pad 20.0
 set bump_layer M9
+set bump_reach_step 10.0 ;# um between the points at which the distance to a pad is taken
 
 # EARLY IR DROP
 set ir_limit_pct 2.4
