@@ -232,10 +232,12 @@ bumps_check: $(PNR_DIR)/1_floorplan.odb
 
 # SIGN-OFF
 # The whole run on the routed layout, from a clean checkout.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views $(SYNTH_NETLIST) $(PNR_DIR)/6_final.gds bumps_check
-	signoff run signoff/dia.toml --out build/signoff/dia -j $(SIGNOFF_THREADS)
+	signoff run signoff/dia.toml $(SIGNOFF_FLAGS) --out build/signoff/dia -j $(SIGNOFF_THREADS)
 
 .PHONY: views
 views:
