@@ -313,8 +313,11 @@ tree and hold repair. We expect 128 to 160 entries.
      - 78,141 (17,162 flops)
    * - synthesized cells at 128 entries
      - 67,870 (14,832 flops)
-   * - placed cells after clock tree and hold repair
-     - to be set at the first clock tree
+   * - synthesized cells at 128 entries, 24 tracker entries and the LRU
+       bits in flops (final RTL)
+     - 75,435 (16,810 flops)
+   * - placed cells after clock tree, repair and routing (final layout)
+     - 85,597 logic cells, with 10,095 taps besides
 
 The first synthesis (SS, 1111 ps) came out well above the estimate. The bank
 queues are 23,900 cells against 11,000 (20 entries of 63 bits each, 5,040
@@ -697,6 +700,19 @@ back-invalidation is held (broadcast), the same on the very next ingress
 cycle after the evicting fill, a fill and an invalidation of one key on
 consecutive cycles, a lookup while the back-invalidation waits in the egress
 buffer, and a fill behind a range.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6c772a2. The layout and the whole sign-off run
+that passed (SIGNOFF PASS, 28 checks) were built from it, with coverage of
+98.8% of lines and 99.2% of branches and 90% of mutants caught; CI runs the
+coverage check from this point on. The last changes before the freeze were
+the 24-entry tracker and the LRU bits in flops, from the bank queue and
+tracker sizing, and the reset synchronizer's bypass as one kit cell, after
+the crossings check found the raw resets reaching every flop in the
+functional modes through a term that synthesis had added. A change after
+the freeze is an ECO on the frozen design.
 
 Sign-off names
 --------------

@@ -11,3 +11,8 @@ repair_cts,4fdf285,4_cts,51.3,0.0,14.5,n/a,n/a,12975.0
 repair_global_route,4fdf285,5_global_route,-1.4,-1.4,5.9,0,n/a,12975.0
 repair_route,4fdf285,5_route,86.2,0.0,15.1,0,0,13028.3
 repair_final,4fdf285,6_final,106.4,0.0,11.1,0,0,13028.3
+final_place,5a88ffb,3_detail_place,-17.1,-17.1,16.1,n/a,n/a,12819.7
+final_cts,5a88ffb,4_cts,2.8,0.0,14.7,n/a,n/a,13089.7
+final_global_route,5a88ffb,5_global_route,35.4,0.0,0.8,0,n/a,13089.7
+final_route,5a88ffb,5_route,65.4,0.0,14.9,0,0,13134.9
+final_final,5a88ffb,6_final,91.8,0.0,10.9,0,0,13134.9
