@@ -114,3 +114,19 @@ power_sim_bad: $(VT_MODELS) $(REGION_TABLES)
 bist_sim: $(VT_MODELS) $(REGION_TABLES)
 	$(call run_bench,$(GLS_RUN_DIR)/bist,dia_power_tb,$(NETLIST) tb/dia_power_tb.sv,+test=bist +seed=$(GLS_SEED),$(dir $(REGION_TABLES)))
 	$(call require_pass,$(GLS_RUN_DIR)/bist,POWER)
+
+# The memory test must fail on a copy of the netlist in which one write-data
+# input of a tag SRAM is stuck at 0.
+BIST_BAD_MACRO ?= u_dir.u_bank_2.u_tag_sram.u_macro
+BIST_BAD_PIN ?= wd_in
+BIST_BAD_BIT ?= 5
+
+.PHONY: bist_sim_bad
+bist_sim_bad: $(VT_MODELS) $(REGION_TABLES)
+	@mkdir -p $(GLS_RUN_DIR)
+	python3 tb/netlist_tables.py stuck-input --netlist $(NETLIST) --instance $(BIST_BAD_MACRO) \
+	  --pin $(BIST_BAD_PIN) --bit $(BIST_BAD_BIT) --output $(GLS_RUN_DIR)/stuck_memory_input.v
+	$(call run_bench,$(GLS_RUN_DIR)/bist_bad,dia_power_tb,$(GLS_RUN_DIR)/stuck_memory_input.v tb/dia_power_tb.sv,+test=bist +seed=$(GLS_SEED),$(dir $(REGION_TABLES)))
+	@if test "$$(cat $(GLS_RUN_DIR)/bist_bad/status)" = 0; then echo "the memory test passed a stuck write-data input"; exit 1; fi
+	@grep -q "^ERROR test=bist .*BIST reads .* none failed" $(GLS_RUN_DIR)/bist_bad/sim.log || { echo "the memory test's failure was not reported"; exit 1; }
+	@echo "the memory test rejected the stuck input $(BIST_BAD_MACRO)/$(BIST_BAD_PIN)[$(BIST_BAD_BIT)]"

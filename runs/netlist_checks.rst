@@ -35,8 +35,9 @@ session, and each rejected it.
        unknown
    * - ``make bist_sim`` (netlist)
      - memory test on all 12 macros mid-traffic: done 0x3f, fail 0x00
-     - none of its own: the memory test's failure detection is exercised by
-       the RTL bench (``test=bist``) and its mutants
+     - ``make bist_sim_bad``: write-data bit 5 of bank 2's tag SRAM tied
+       to 0 in a copy of the netlist; BIST reads fail 0x04 (engine of
+       bank 2), and the bench fails
    * - ``make check_clock``
      - ``clk`` insertion 272.9 ps (slow) and 177.5 ps (fast), at most
        350 ps; skew 40.1 ps and 30.7 ps, within 80 ps, over 16,764 sinks

@@ -252,6 +252,30 @@ def write_broken_chain(arguments):
     print(f"broken chain: SI of {name} (chain {arguments.chain}, position {arguments.position}) tied to 0")
 
 
+# STUCK MEMORY INPUT
+# One bit of a macro's bus input is tied to a constant, as a stuck-at fault on
+# the write data that the memory test must find.
+def write_stuck_input(arguments):
+    text = read_text(arguments.netlist)
+    start = re.compile(r"\s" + re.escape(reference(arguments.instance)) + r"\s*\(").search(text)
+    if not start:
+        fail(f"no instance {arguments.instance}")
+    end = text.index(";", start.end())
+    statement = text[start.start():end]
+    pin = re.compile(r"(\." + re.escape(arguments.pin) + r"\s*\(\s*\{)(.*?)(\}\s*\))", re.S).search(statement)
+    if not pin:
+        fail(f"{arguments.instance} has no bus connection on {arguments.pin}")
+    bits = split_connection("{" + pin.group(2) + "}")
+    if not 0 <= arguments.bit < len(bits):
+        fail(f"{arguments.pin} of {arguments.instance} has {len(bits)} bits, not bit {arguments.bit}")
+    bits[len(bits) - 1 - arguments.bit] = f"1'b{arguments.value}"
+    connection = ",\n    ".join(bit.strip() + (" " if bit.startswith("\\") else "") for bit in bits)
+    patched = statement[:pin.start(2)] + connection + statement[pin.end(2):]
+    with open(arguments.output, "w") as out:
+        out.write(text[:start.start()] + patched + text[end:])
+    print(f"stuck input: {arguments.instance}/{arguments.pin}[{arguments.bit}] tied to {arguments.value}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -267,9 +291,18 @@ def main():
     broken.add_argument("--chain", type=int, required=True)
     broken.add_argument("--position", type=int, required=True)
     broken.add_argument("--output", required=True)
+    stuck = commands.add_parser("stuck-input")
+    stuck.add_argument("--netlist", required=True)
+    stuck.add_argument("--instance", required=True)
+    stuck.add_argument("--pin", required=True)
+    stuck.add_argument("--bit", type=int, required=True)
+    stuck.add_argument("--value", choices=("0", "1"), default="0")
+    stuck.add_argument("--output", required=True)
     arguments = parser.parse_args()
     if arguments.command == "region":
         write_region(arguments)
+    elif arguments.command == "stuck-input":
+        write_stuck_input(arguments)
     else:
         write_broken_chain(arguments)
 
