@@ -183,3 +183,53 @@ device; the equivalence check compared with ``scan_en`` and ``test_mode``
 low and left the scan outputs out; crossings were searched in the
 functional modes only, with Gray coding, pulse widths and data stability
 left to the bench.
+
+From a clean checkout
+---------------------
+
+A fresh clone of commit 96c9914, with its build folder new and empty, ran
+``make signoff SIGNOFF_THREADS=6`` from views and synthesis to the whole
+sign-off run. The synthesized netlist and the final DEF came out identical,
+byte for byte, to those of the run above, and the run ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 55 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  grid         9 of 9 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 212 s
+   PASS  crossings    10 of 10 items passed, 238 s
+   PASS  lvs          7 of 7 items passed, 306 s
+   PASS  coverage     3 of 3 items passed, 565 s
+   PASS  bench        16 of 16 items passed, 676 s
+   PASS  parasitics   3 of 3 items passed, 857 s
+   PASS  electrical   19 of 19 items passed, 857 s
+   PASS  slack        63 of 63 items passed, 861 s
+   PASS  corners      14 of 14 items passed, 861 s
+   PASS  power        4 of 4 items passed, 961 s
+   PASS  macros       11 of 11 items passed, 1012 s
+   PASS  rtl          7 of 7 items passed, 1026 s
+   PASS  routing      6 of 6 items passed, 1087 s
+   PASS  ir           3 of 3 items passed, 1208 s
+   PASS  gatesim      24 of 24 items passed, 1300 s
+   PASS  drc          3 of 3 items passed, 1630 s
+   PASS  mutants      2 of 2 items passed, 1764 s
+   PASS  clocks       24 of 24 items passed, 1943 s
+   PASS  exceptions   3 of 3 items passed, 1944 s
+   PASS  constrained  26 of 26 items passed, 1944 s
+   PASS  sdc          30 of 30 items passed, 1944 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dia: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with runs/signoff.csv and
+passed all 16. The lock check was not applicable there: the clone had no
+locked limits beside it to compare, as in CI.
