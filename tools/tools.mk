@@ -48,6 +48,10 @@ space := $(empty) $(empty)
 comma := ,
 EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS),'$(lib)')))
 
+# The project's targets ask for 'equivalence'; this tool answers it.
+.PHONY: equivalence eqcheck
+equivalence: eqcheck
+
 .PHONY: eqcheck
 eqcheck: $(EQ_NETLIST) tools/eqcheck/dia.yaml tools/eqcheck/drop_port.tcl
 	rm -rf $(EQ_WORK)/in
