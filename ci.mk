@@ -1,6 +1,6 @@
 CI_DIR := build/ci
 CI_THREADS ?= 8
-CI_STEPS := tools views function synth flow gate_bad eqcheck early floorplan checks
+CI_STEPS := tools views function synth flow gate_bad equivalence early floorplan checks
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after an earlier one failed, so that one run reports
@@ -59,7 +59,7 @@ ci_flow:
 
 ci_gate_bad: gate_bad
 
-ci_eqcheck: eqcheck
+ci_equivalence: equivalence
 
 ci_early:
 	@$(MAKE) --no-print-directory place

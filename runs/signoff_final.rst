@@ -196,7 +196,6 @@ byte for byte, to those of the run above, and the run ended:
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 55 s
    PASS  size         2 of 2 items passed, 58 s
@@ -231,5 +230,6 @@ byte for byte, to those of the run above, and the run ended:
    SIGNOFF PASS dia: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The record check compared the run's figures with runs/signoff.csv and
-passed all 16. The lock check was not applicable there: the clone had no
-locked limits beside it to compare, as in CI.
+passed all 16. The lock check's line is left out above: it was not
+applicable there, since the clone had no locked limits beside it to
+compare, as in CI.
