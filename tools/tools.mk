@@ -26,8 +26,18 @@ SYNTH_NETLIST := $(SYNTH_DIR)/dia.synth.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
+# The netlist is remade when the content of an input or a setting changes,
+# not its date: the stamp holds their hashes and is rewritten only then.
+SYNTH_INPUTS = tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
+
+$(SYNTH_DIR)/synth.stamp: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(SYNTH_INPUTS) && echo "threads=$(SYNTH_THREADS) parameters=$(SYNTH_PARAMETERS)"; } > $@.new || \
+	  { rm -f $@.new; echo "missing input of $@"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) tools/synth.tcl -out $(SYNTH_DIR) -threads $(SYNTH_THREADS) \
 	  $(addprefix -include ,$(RTL_INCLUDES)) $(addprefix -parameter ,$(SYNTH_PARAMETERS)) \
