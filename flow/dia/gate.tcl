@@ -53,23 +53,26 @@ proc gate_query {command args} {
   return $found
 }
 
-set gate_unmatched {}
-set sdc_reader [interp create]
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
-  interp alias $sdc_reader $command {} gate_query $command
-}
-foreach command {all_inputs all_outputs all_clocks all_registers get_name get_full_name get_property} {
-  interp alias $sdc_reader $command {} $command
-}
-$sdc_reader eval {proc unknown {args} {return ""}}
-if {[catch {$sdc_reader eval [list source $::env(PNR_SDC)]} message]} {
-  gate_fail constraints "$::env(PNR_SDC) stops: $message"
-}
-interp delete $sdc_reader
-if {[llength $gate_unmatched]} {
-  gate_items constraints $gate_unmatched
-} else {
-  gate_pass constraints "every object that $::env(PNR_SDC) names exists"
+# The layout's constraints and those of the other modes are read alike.
+foreach sdc [concat [list $::env(PNR_SDC)] [env_or GATE_MODE_SDCS $gate_mode_sdcs]] {
+  set gate_unmatched {}
+  set sdc_reader [interp create]
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
+    interp alias $sdc_reader $command {} gate_query $command
+  }
+  foreach command {all_inputs all_outputs all_clocks all_registers get_name get_full_name get_property} {
+    interp alias $sdc_reader $command {} $command
+  }
+  $sdc_reader eval {proc unknown {args} {return ""}}
+  if {[catch {$sdc_reader eval [list source $sdc]} message]} {
+    gate_fail constraints "$sdc stops: $message"
+  }
+  interp delete $sdc_reader
+  if {[llength $gate_unmatched]} {
+    gate_items constraints [lmap item $gate_unmatched {format "%s: %s" $sdc $item}]
+  } else {
+    gate_pass constraints "every object that $sdc names exists"
+  }
 }
 
 # ENDPOINTS
