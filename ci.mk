@@ -103,9 +103,10 @@ endef
 gate_bad: $(PNR_DIR)/2_place.odb
 	@rm -rf $(GATE_BAD_DIR)
 	$(call gate_rejects,unmatched,constraints,PNR_SDC=tests/cases/gate_unmatched.sdc GATE_DB=$<)
+	$(call gate_rejects,unmatched_mode,constraints,GATE_MODE_SDCS=tests/cases/gate_unmatched.sdc GATE_DB=$<)
 	$(call gate_rejects,unconstrained,endpoints,PNR_SDC=tests/cases/gate_unconstrained.sdc GATE_DB=$<)
 	$(call damaged_copy,macro_off_grid)
 	$(call gate_rejects,macro_off_grid,macros,GATE_DB=$(GATE_BAD_DIR)/macro_off_grid/2_place.odb)
 	$(call damaged_copy,supply_open)
 	$(call gate_rejects,supply_open,supply,GATE_DB=$(GATE_BAD_DIR)/supply_open/2_place.odb)
-	@echo "the gate rejected all four bad inputs"
+	@echo "the gate rejected all five bad inputs"
