@@ -15,10 +15,10 @@ at one voltage and share ``VSS``.
 The ports, message fields, ordering rules, power sequence and registers are
 fixed in the Trondheim-DIA interface specification and are not repeated here.
 
-We keep the block flat. The region is a fenced power domain of the flat
-layout rather than a hardened partition. There is one level and one
-sign-off configuration. If the region is hardened later, its level will be
-named ``dia_dir``.
+The block is flat. The region is a fenced power domain of the flat layout
+rather than a hardened partition. There is one level and one sign-off
+configuration. If the region is hardened later, its level will be named
+``dia_dir``.
 
 Units and pipeline
 ------------------
@@ -182,8 +182,8 @@ Bank path
 The bank's single-cycle path starts at the SRAM clock and reads the tag and
 sharer words. It then compares the two 57-bit tags (valid bit, page and
 PASID), selects the way, updates the sharer mask and passes the write-data
-mux into the SRAM setup. The SRAM Liberty files are typical-only. We derate
-their timing by 10% and treat the budget below as an estimate.
+mux into the SRAM setup. The SRAM Liberty files are typical-only. Their
+timing is derated by 10%, and the budget below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ must absorb the bursts of a random bank choice.
 
 A first queue model (fills every cycle, invalidations every other cycle,
 uniform banks, one issue per bank in two cycles) gave the fill-port stalls
-below. We make each bank queue 20 entries deep. A two-entry skid buffer on
+below. Each bank queue is 20 entries deep. A two-entry skid buffer on
 each port lets the port wait for one bank without lowering its ready.
 
 .. list-table::
@@ -230,20 +230,24 @@ each port lets the port wait for one bank without lowering its ready.
      - reference model
    * - 8
      - 139 stalls in 200,000 cycles
-     - to be added when the model has run
+     - 1,316 stalls in 998,000 cycles
    * - 12
      - 4 stalls in 200,000 cycles
-     - to be added when the model has run
+     - 64 stalls in 998,000 cycles
    * - 16
      - a few stalls per million cycles
-     - to be added when the model has run
+     - 4 stalls in 998,000 cycles
    * - 20
      - no stall in 4,000,000 cycles
-     - to be added when the model has run
+     - no stall in 3,998,000 cycles
 
-The reference model (``make model``) repeats this sizing with the RTL's
-timing, including the bypass, the skid buffers and a fill that waits behind
-a range split. Its figures go into the last column.
+The reference model repeats this sizing with the RTL's timing, including the
+bypass, the skid buffers and a fill that waits behind a range split, and
+with the RTL's 24 tracker entries. Its column comes from
+``make -C model reference`` with the default seed 1, on the RTL and model of
+release 1.0 (0fa4f19). The target runs depths 8, 12 and 16 for 1,000,000
+cycles each and the built depth of 20 for 4,000,000, and counts stalls after
+2,000 cycles of warm-up.
 
 The tracker holds each accepted invalidation from allocation until egress
 takes its message, and releases entries in acceptance order. At one
@@ -295,12 +299,13 @@ repair. Growth after synthesis is large in this block:
   masks are tied), and each needs about 50 ps of hold.
 - The clock tree and the scan-enable tree add their buffers.
 
-We expect near 10,000 cells of growth. At 256 filter entries the block would
-then place near 61,000 cells against the planned 50,000. Removing 32 entries
-saves about 2,100 cells over both filters. We set ``FILTER_ENTRIES`` from
-the synthesized count and the growth seen at the first placement, to bring
-the placed count nearest to 50,000, and check it again after the first clock
-tree and hold repair. We expect 128 to 160 entries.
+Growth is expected to come near 10,000 cells. At 256 filter entries the
+block would then place near 61,000 cells against the planned 50,000.
+Removing 32 entries saves about 2,100 cells over both filters.
+``FILTER_ENTRIES`` is set from the synthesized count and the growth seen at
+the first placement, to bring the placed count nearest to 50,000, and is
+checked again after the first clock tree and hold repair. The expected
+setting is 128 to 160 entries.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +329,11 @@ queues are 23,900 cells against 11,000 (20 entries of 63 bits each, 5,040
 flops in all), the tracker 10,000 against 4,000 (the 64-bit mask merge of
 four results a cycle) and the region 13,500 against 10,000. Even the
 smallest accepted filter leaves the block near 68,000 cells before scan,
-tree and hold repair, so we build 128 entries and correct the planned size:
-the block places near 75,000 cells, not 50,000. Each filter costs about
-46 cells an entry, so 128 more entries would add about 11,800 cells and buy
-nothing but fewer broadcasts while victims are queued.
+tree and hold repair. The block is therefore built with 128 entries, and
+the planned size is corrected to near 75,000 placed cells, not 50,000.
+Each filter costs about 46 cells an entry, so 128 more entries would add
+about 11,800 cells and buy nothing but fewer broadcasts while victims are
+queued.
 
 Die and utilization
 ~~~~~~~~~~~~~~~~~~~
@@ -655,7 +661,7 @@ two clocks, to about 7.3 mW.
 Sign-off therefore reads run-time copies of both Liberty files with their
 internal power tables zeroed. The macros then count the specified power.
 
-Our first estimate is about 70 mW at TT for the block, 42 mW of macros and
+The first estimate is about 70 mW at TT for the block, 42 mW of macros and
 about 28 mW of logic, over 0.039 mm2 of core. It is an estimate until the
 power run on the final netlist.
 
@@ -691,9 +697,9 @@ Test
 Models
 ------
 
-We checked the message protocol and one bank pipeline in Murphi before the
-RTL was final, and repeated the queue sizing in a cycle model of the RTL's
-timing (``make model``). The weakened variants run with
+The message protocol and one bank pipeline were checked in Murphi before
+the RTL was final, and the queue sizing was repeated in a cycle model of the
+RTL's timing (``make model``). The weakened variants run with
 ``make -C model counterexample`` and ``make -C model hazards`` and must fail.
 
 - The protocol model has two endpoints, two keys that share one set and one
@@ -725,12 +731,12 @@ Findings:
   discards a completion for a request that was outstanding when an
   invalidation naming it arrived. That is the ATS rule, and the interface
   specification now states it. With it, the wake guard is no longer needed
-  for safety, and we keep it as a margin.
+  for safety and stays as a margin.
 - With in-order release, the 16-entry tracker of the first plan stalled the
   fill port 41 times in four million cycles at queue depth 20, because an
   invalidation waiting in a deep bank queue holds every younger entry. With
-  24 entries the model used at most 19 entries (eg_ready always high) and
-  stalled none, so the tracker has 24 entries.
+  24 entries the model of that time used at most 19 entries (eg_ready
+  always high) and stalled none, so the tracker has 24 entries.
 
 .. list-table:: fill-port stalls per million cycles, sustained workload
    :header-rows: 1
@@ -750,6 +756,13 @@ Findings:
    * - 20
      - 10 (41 in 4 M cycles)
      - 0 in 4 M cycles
+
+The 24-entry column came from an earlier version of the reference model.
+The model of release 1.0 (``make -C model reference``, seed 1) gives 1,318.6,
+64.1, 4.0 and 0 stalls per million at depths 8, 12, 16 and 20 with 24
+entries, and at most 20 of the 24 entries in use with ``eg_ready`` always
+high. The choice of depth 20 and 24 entries stands, since neither version
+stalls at the built depth.
 
 Each counterexample is a case of the testbench's ``order``, ``filter`` and
 ``backpressure`` runs: an invalidation of an evicted key while its

@@ -9,7 +9,7 @@ BUILD ?= ../build/model
 # SIZES AS BUILT
 package := ../rtl/dia_pkg.sv
 BANK_QUEUE_DEPTH ?= $(shell awk '/localparam int BANK_QUEUE_DEPTH =/ {gsub(/;/, ""); print $$NF}' $(package))
-TRACKER_ENTRIES ?= $(shell awk '/localparam int TRACKER_ID_W =/ {gsub(/;/, ""); print 2 ^ $$NF}' $(package))
+TRACKER_ENTRIES ?= $(shell awk '/localparam int TRACKER_ENTRIES =/ {gsub(/;/, ""); print $$5}' $(package))
 
 # CONFIGURATIONS
 # Two endpoints with the power events run past five minutes, so the power

@@ -3,11 +3,11 @@ DRC windows over several seeds
 
 Sign-off's DRC cuts the die into 486 windows of about 10 um (27 columns by
 18 lines) and runs the kit's deck on a fifth of them, 98 a run, drawn by
-the run's seed and weighted by the signal wiring in each window. We ran the
-drc check alone for seeds 1 to 12, each with its own output folder
-(``make drc_seeds``, build/signoff/drc_sN), on the routed layout that
-every build from 29259f7 to 68ed1b6 reproduced byte for byte, and counted the windows judged with
-``make drc_windows`` (scripts/drc_windows.py). The whole run of
+the run's seed and weighted by the signal wiring in each window.
+``make drc_seeds`` ran the drc check alone for seeds 1 to 12, each into its
+own output folder (build/signoff/drc_sN), on the routed layout that every
+build from 29259f7 to 68ed1b6 reproduced byte for byte. ``make drc_windows``
+(scripts/drc_windows.py) then counted the windows judged. The whole run of
 ``make signoff`` at 68ed1b6 (seed 0) is counted too.
 
 Every run passed, with no marker outside the rules that stock blocks also

@@ -2,7 +2,7 @@ Mutants after the test-mode and reset runs
 ==========================================
 
 The bench's ``test_mode``, ``reset_clk`` and ``reset_apb`` runs were
-strengthened, and we ran the function checks that judge them on the working
+strengthened. The function checks that judge them then ran on the working
 tree of 2026-12-22 (commit 29259f7 with the changed bench, RTL unchanged):
 
 .. code-block:: text
@@ -142,10 +142,10 @@ every macro pin, and each March C- read follows a write of the same word.
 Bad inputs
 ----------
 
-Each strengthened run was seen to fail. The mutants were applied by hand to
-a copy of the RTL, built with sign-off's Verilator command and run with
-assertions off, as the mutants check does. The last case changes the
-bench's expectation instead.
+Each strengthened run was seen to fail. The mutants were written into a
+copy of the RTL outside the mutants check, built with sign-off's Verilator
+command and run with assertions off, as the mutants check does. The last
+case changes the bench's expectation instead.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +205,11 @@ Memory-test fault runs
 ----------------------
 
 Mutants 0, 93 and 97 could show only with a faulty macro, and the
-bench may not reach inside the design to plant one. We therefore ran the
-memory test on the RTL in an own testbench, ``tb/dia_bist_faults_tb.sv``,
-which plants one fault in one macro per simulation. The runs were made on
-commit c86c1fc, with the tree clean apart from the new testbench and the new
-section of ``sim.mk``. An untracked ``scripts/drc_windows.py`` was also in
+bench may not reach inside the design to plant one. The memory test
+therefore runs on the RTL in a testbench of its own,
+``tb/dia_bist_faults_tb.sv``, which plants one fault in one macro per
+simulation. The runs were made on commit c86c1fc, with the tree clean apart
+from the new testbench and the new section of ``sim.mk``. An untracked ``scripts/drc_windows.py`` was also in
 the tree, and no run here reads it.
 
 The testbench drives the top's ports only, apart from the fault itself and a
@@ -252,7 +252,7 @@ aggressor, which fit both macro sizes.
    * - ``none``
      - no fault, the clean run
 
-We ran:
+These commands ran:
 
 .. code-block:: text
 
@@ -499,7 +499,7 @@ Each mutant was applied to a copy of the RTL in
 swaps the values that the ``if (!last_op)`` branches give ``step`` (lines 78
 and 80), so ``step`` takes ``last_op`` as described above. Line 130 becomes
 ``check_valid <= expect_valid && start``, and line 48 becomes ``assign
-has_write = 1'b1``. We made two copies of each. In the first the module line
+has_write = 1'b1``. Each mutant has two copies. In the first the module line
 is changed, so all six engines carry the mutant. In the second a renamed copy
 of the mutated module is used by the named engine alone (``u_mbist_1`` or
 ``u_mbist_2`` in the directory, or the engine of a renamed victim queue used

@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 0fa4f19. We cloned it into an empty folder beside
-the locked limits, with an empty build folder, and ran in turn:
+Release 1.0 is commit 0fa4f19. A fresh clone of it, in an empty folder
+beside the locked limits and with an empty build folder, ran in turn:
 
 - ``make signoff SIGNOFF_THREADS=8``: synthesis, the layout, the hand-off
   views, the whole sign-off run and the own scripts (34 minutes);

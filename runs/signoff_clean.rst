@@ -1,9 +1,9 @@
 Whole sign-off from a clean checkout
 ====================================
 
-We cloned commit 68ed1b6 into an empty folder beside the locked limits,
-with an empty build folder, and ran ``make signoff SIGNOFF_THREADS=8``. It
-synthesized the RTL, built the layout and the hand-off views, ran the
+``make signoff SIGNOFF_THREADS=8`` ran on a fresh clone of commit 68ed1b6,
+in an empty folder beside the locked limits and with an empty build folder.
+It synthesized the RTL, built the layout and the hand-off views, ran the
 sign-off command, and then the own scripts on the same layout. The netlist
 and the DEF are byte for byte those of the working build. The whole target
 took 35 minutes.

@@ -27,9 +27,9 @@ size whose placed count comes nearest the planned 50,000 cells.
 
 Even the smallest filter places above 50,000 cells, because the bank
 queues, the tracker and the filters hold far more flops than the first
-estimate allowed. We build 128 entries and corrected the planned size
-rather than cut function. The 24-entry tracker, which the reference model
-needs to keep the fill port from stalling, added about 4,700 cells, and
-the LRU bits in flops about 2,000.
+estimate allowed. The block is built with 128 entries, and the planned
+size was corrected rather than function cut. The 24-entry tracker, which
+the reference model needs to keep the fill port from stalling, added about
+4,700 cells, and the LRU bits in flops about 2,000.
 
 Not checked: the 256-entry build was synthesized only, never placed.

@@ -358,12 +358,13 @@ Comparison with sign-off
 ------------------------
 
 Sign-off's last whole run on the same layout gave +90.6 ps of setup slack
-(``func_on`` SS) and +13.0 ps of hold slack (FF). Our session reads
-5.4 ps less setup and 0.4 ps less hold, both within 10 ps. We repeated
-``func_on`` with the project's OpenROAD extraction of the same DEF
-(the clock check's parasitics, equal to sign-off's own file after its date
-line) in place of the router's. These sessions ran the same script with
-``PATHS_SPEF`` set to those files and wrote to build/paths/openroad_rc.
+(``func_on`` SS) and +13.0 ps of hold slack (FF). ``make paths_report`` at
+29259f7 reads 5.4 ps less setup and 0.4 ps less hold, both within 10 ps.
+The ``func_on`` sessions were repeated with the project's OpenROAD
+extraction of the same DEF (the clock check's parasitics, equal to
+sign-off's own file after its date line) in place of the router's. These
+sessions ran the same script with ``PATHS_SPEF`` set to those files and
+wrote to build/paths/openroad_rc.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +394,9 @@ session is within 0.4 ps of sign-off.
 
 Sign-off also reports 761.0 ps of setup slack in ``shift`` at SS. This
 session finds 722.0 ps there (731.2 ps with OpenROAD's parasitics), on the
-``rst_n`` recovery check into ``u_rst_sync``. We did not find which path
-sign-off's figure names, so that difference of 30 to 39 ps is unexplained.
+``rst_n`` recovery check into ``u_rst_sync``. The path behind sign-off's
+figure was not identified, so that difference of 30 to 39 ps is
+unexplained.
 
 Running it
 ----------
@@ -412,9 +414,10 @@ and passes only when it stops:
    FAIL paths: cannot read tests/cases/missing.def
    the path report refused a missing DEF
 
-By hand, the script also stopped on a missing SPEF, a truncated SPEF
-(STA-1670), a missing SDC, an SDC that does not parse (STA-0341), an SDC
-without clocks and one whose only clock is virtual (no constrained path).
+Run outside ``make paths_report_bad``, the script also stopped on a
+missing SPEF, a truncated SPEF (STA-1670), a missing SDC, an SDC that does
+not parse (STA-0341), an SDC without clocks and one whose only clock is
+virtual (no constrained path).
 
 Not checked
 -----------
