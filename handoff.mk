@@ -70,12 +70,49 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_STAMP)
 $(HANDOFF_DIR)/dia_%.spef: $(HANDOFF_STAMP)
 	$(call handoff_session,spef_$*,flow/dia/handoff_spef.tcl,HANDOFF_CORNER=$*,$@)
 
+# FLAT TIMING
+# The routed block's port timing in each mode and corner, once with the
+# mode's exceptions (closed) and once from a copy of the constraints without
+# them (raw), since the model writer leaves out set_max_delay.
+HANDOFF_EXCEPTIONS := closed raw
+HANDOFF_RAW_SDC_COPIES := $(patsubst constraints/%,$(HANDOFF_WORK)/sdc_raw/%,$(HANDOFF_SDC_FILES))
+
+$(HANDOFF_WORK)/sdc_raw/%.sdc: $(HANDOFF_WORK)/sdc/%.sdc
+	@mkdir -p $(dir $@)
+	sed -e '/^[[:space:]]*set_max_delay/d' -e '/^[[:space:]]*set_false_path/d' $< > $@
+
+# The outputs are timed at the load that the constraints give them, in fF.
+VIEWS_LOAD_FF := 4
+
+# Arguments: closed or raw, mode, corner, constraints folder.
+define views_flat
+$(HANDOFF_WORK)/flat_$(1)_$(2)_$(3).tsv: $(HANDOFF_STAMP) scripts/check_views.tcl $(HANDOFF_DIR)/dia_$(3).spef $(HANDOFF_SDC_COPIES) $(HANDOFF_RAW_SDC_COPIES)
+	@! grep -l "set_max_delay\|set_false_path" $(HANDOFF_RAW_SDC_COPIES) || { echo "an exception is left in the raw constraints"; exit 1; }
+	@echo "running flat timing $(1) $(2) $(3)"
+	@VIEWS_EXCEPTIONS=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_SDC=$(4)/dia_$(2).sdc VIEWS_LOAD_FF=$(VIEWS_LOAD_FF) VIEWS_FLAT=$$@ \
+	  $(ROUTER_RUN) scripts/check_views.tcl > $(HANDOFF_WORK)/flat_$(1)_$(2)_$(3).log 2>&1 || \
+	  { rm -f $$@; tail -5 $(HANDOFF_WORK)/flat_$(1)_$(2)_$(3).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call views_flat,closed,$(mode),$(corner),$(HANDOFF_WORK)/sdc))\
+  $(eval $(call views_flat,raw,$(mode),$(corner),$(HANDOFF_WORK)/sdc_raw))))
+HANDOFF_FLAT := $(foreach exceptions,$(HANDOFF_EXCEPTIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_$(exceptions)_$(mode)_$(corner).tsv)))
+
 # LIBERTY MODELS
-# One session for each mode and corner.
+# One session for each mode and corner. The model writer does not follow
+# the kit's arcs from one output of a cell to another (a full adder's CON to
+# SN), so a model can hold less than the block. The bound step moves every
+# arc that is optimistic against flat timing to the flat figure and lists
+# the moves in the model's header.
 define handoff_model
-$(HANDOFF_DIR)/dia_$(1)_$(2).lib: $(HANDOFF_STAMP) $(HANDOFF_DIR)/dia_$(2).spef $(HANDOFF_SDC_COPIES)
+$(HANDOFF_WORK)/dia_$(1)_$(2).written.lib: $(HANDOFF_STAMP) $(HANDOFF_DIR)/dia_$(2).spef $(HANDOFF_SDC_COPIES)
 	@! grep -l "set_driving_cell" $(HANDOFF_SDC_COPIES) || { echo "a driving cell is left in the constraints of the models"; exit 1; }
 	$$(call handoff_session,model_$(1)_$(2),flow/dia/handoff_model.tcl,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2),$$@)
+
+$(HANDOFF_DIR)/dia_$(1)_$(2).lib: $(HANDOFF_WORK)/dia_$(1)_$(2).written.lib $(HANDOFF_WORK)/flat_closed_$(1)_$(2).tsv $(HANDOFF_WORK)/flat_raw_$(1)_$(2).tsv scripts/bound_model.py scripts/check_views.py
+	python3 scripts/bound_model.py --model $$< --closed $(HANDOFF_WORK)/flat_closed_$(1)_$(2).tsv \
+	  --raw $(HANDOFF_WORK)/flat_raw_$(1)_$(2).tsv --out $$@ \
+	  --header "Written by make handoff (flow/dia/handoff_model.tcl, then scripts/bound_model.py) and copied to handoff/ by make handoff_commit."
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
@@ -85,36 +122,19 @@ $(HANDOFF_DIR)/dia_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_DIR)/dia_ss.spef
 
 # VIEW CHECK
 # The committed LEF against the routed DEF and the bump list, and the
-# committed models against the flat block's port timing at the slow and
-# the fast corner, each mode and corner in a router session of its own.
+# committed models against the flat block's port timing in every mode and
+# corner.
 VIEWS_DIR ?= $(HANDOFF_COMMITTED)
-VIEWS_WORK := $(CHECKS_DIR)/views
-VIEWS_CHECKED_CORNERS := ss ff
-VIEWS_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CHECKED_CORNERS),$(VIEWS_WORK)/flat_$(mode)_$(corner).tsv))
-
-# The outputs are compared at the load that the constraints give them, in fF.
-VIEWS_LOAD_FF := 4
-
-define views_flat
-$(VIEWS_WORK)/flat_$(1)_$(2).tsv: $(HANDOFF_STAMP) scripts/check_views.tcl $(HANDOFF_DIR)/dia_$(2).spef $(HANDOFF_SDC_COPIES)
-	@mkdir -p $(VIEWS_WORK)
-	@echo "running flat timing $(1) $(2)"
-	@VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LOAD_FF=$(VIEWS_LOAD_FF) VIEWS_FLAT=$$@ \
-	  $(ROUTER_RUN) scripts/check_views.tcl > $(VIEWS_WORK)/flat_$(1)_$(2).log 2>&1 || \
-	  { rm -f $$@; tail -5 $(VIEWS_WORK)/flat_$(1)_$(2).log; exit 1; }
-endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CHECKED_CORNERS),$(eval $(call views_flat,$(mode),$(corner)))))
 
 # Arguments: LEF, models (MODE:CORNER:FILE each).
 views = python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --bumps $(PNR_DIR)/bumps.tsv \
-  --sources $(PNR_DIR)/power_sources.toml --waivers scripts/check_views.toml \
-  --compare $(VIEWS_CHECKED_CORNERS) --lef $(1) --flat $(VIEWS_FLAT) $(addprefix --model ,$(2))
+  --sources $(PNR_DIR)/power_sources.toml --lef $(1) --flat $(HANDOFF_FLAT) $(addprefix --model ,$(2))
 
 VIEWS_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner):$(VIEWS_DIR)/dia_$(mode)_$(corner).lib))
 
 .PHONY: check_views check_views_flat check_views_bad
 check_views_flat:
-	@$(MAKE) --no-print-directory -s -j $(HANDOFF_JOBS) $(VIEWS_FLAT)
+	@$(MAKE) --no-print-directory -s -j $(HANDOFF_JOBS) $(HANDOFF_FLAT)
 
 check_views: check_views_flat
 	$(call run_check,$(CHECKS_DIR)/views.rpt,$(call views,$(VIEWS_DIR)/dia.lef,$(VIEWS_MODELS)))
@@ -122,7 +142,6 @@ check_views: check_views_flat
 # The good views pass first, so that each bad copy fails by its own fault.
 # The copies are made from the committed views by the edits under tests/cases.
 VIEWS_BAD := $(CHECKS_BAD_DIR)/views
-VIEWS_BAD_LIB := func_on:ss:$(VIEWS_BAD)/dia_func_on_ss.lib
 
 check_views_bad: check_views_flat
 	@rm -rf $(VIEWS_BAD) $(CHECKS_BAD_DIR)/views_*
@@ -130,10 +149,27 @@ check_views_bad: check_views_flat
 	@$(call views,$(VIEWS_DIR)/dia.lef,$(VIEWS_MODELS)) > $(CHECKS_BAD_DIR)/views_base.rpt 2>&1 || \
 	  { cat $(CHECKS_BAD_DIR)/views_base.rpt; echo "FAIL views_base: the committed views did not pass"; exit 1; }
 	sed -f $(CASES)/views_moved_pin.sed $(VIEWS_DIR)/dia.lef > $(VIEWS_BAD)/dia.lef
-	sed -f $(CASES)/views_changed_arc.sed $(VIEWS_DIR)/dia_func_on_ss.lib > $(VIEWS_BAD)/dia_func_on_ss.lib
+	sed -f $(CASES)/views_hold_lowered.sed $(VIEWS_DIR)/dia_func_on_ss.lib > $(VIEWS_BAD)/hold_lowered.lib
+	sed -f $(CASES)/views_setup_raised.sed $(VIEWS_DIR)/dia_func_on_ss.lib > $(VIEWS_BAD)/setup_raised.lib
 	@! cmp -s $(VIEWS_DIR)/dia.lef $(VIEWS_BAD)/dia.lef || { echo "FAIL views_moved_pin: the edit changed nothing"; exit 1; }
-	@! cmp -s $(VIEWS_DIR)/dia_func_on_ss.lib $(VIEWS_BAD)/dia_func_on_ss.lib || { echo "FAIL views_changed_arc: the edit changed nothing"; exit 1; }
+	@! cmp -s $(VIEWS_DIR)/dia_func_on_ss.lib $(VIEWS_BAD)/hold_lowered.lib || { echo "FAIL views_hold_lowered: the edit changed nothing"; exit 1; }
+	@! cmp -s $(VIEWS_DIR)/dia_func_on_ss.lib $(VIEWS_BAD)/setup_raised.lib || { echo "FAIL views_setup_raised: the edit changed nothing"; exit 1; }
 	$(call rejects,views_moved_pin,^FAIL lef: pin eg_valid,$(call views,$(VIEWS_BAD)/dia.lef,$(VIEWS_MODELS)))
-	$(call rejects,views_changed_arc,^FAIL model func_on ss: .*inv_data\[56\],$(call views,$(VIEWS_DIR)/dia.lef,$(VIEWS_BAD_LIB)))
+	$(call rejects,views_hold_lowered,^FAIL model func_on ss: hold of inv_data\[56\] (rise) against clk .* optimistic,$(call views,$(VIEWS_DIR)/dia.lef,func_on:ss:$(VIEWS_BAD)/hold_lowered.lib))
+	$(call rejects,views_setup_raised,^FAIL model func_on ss: setup of inv_data\[56\] (rise) against clk .* pessimistic,$(call views,$(VIEWS_DIR)/dia.lef,func_on:ss:$(VIEWS_BAD)/setup_raised.lib))
 	$(call rejects,views_missing,^FAIL inputs: cannot read,$(call views,$(VIEWS_DIR)/dia.lef,func_on:ss:$(CASES)/views_missing.lib))
-	@echo "the view check rejected all three bad inputs" | tee $(CHECKS_BAD_DIR)/views.rpt
+	@echo "the view check rejected all four bad inputs" | tee $(CHECKS_BAD_DIR)/views.rpt
+	$(call rejects,bound_missing_flat,^FAIL inputs: cannot read,python3 scripts/bound_model.py \
+	  --model $(HANDOFF_WORK)/dia_func_on_ss.written.lib --closed $(CASES)/views_missing.tsv \
+	  --raw $(HANDOFF_WORK)/flat_raw_func_on_ss.tsv --out $(VIEWS_BAD)/bound.lib --header none)
+	@echo "the bound step refused missing flat timing"
+
+# MODEL WRITER PROBE
+# A buffer, a full adder and a flop whose worst hold path runs from the
+# adder's CON output to its SN output, timed flat and as a written model.
+.PHONY: model_probe
+model_probe:
+	@mkdir -p $(HANDOFF_WORK)
+	@PROBE_MODEL=$(HANDOFF_WORK)/model_probe.lib $(ROUTER_RUN) scripts/model_probe.tcl > $(HANDOFF_WORK)/model_probe.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/model_probe.log; exit 1; }
+	@grep -h "^probe:" $(HANDOFF_WORK)/model_probe.log

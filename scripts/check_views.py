@@ -7,15 +7,19 @@ import tomllib
 
 SUPPLIES = {"VDD": "POWER", "VDD_DIR": "POWER", "VSS": "GROUND"}
 
-# TOLERANCE
-# An arc read at zero port slew and the constraints' load should equal the
-# flat figure of its worst path, but for the table's rounding (0.01 ps) and
-# the interpolation in load between table points 3 to 9 fF apart. On this
-# block they agreed within 0.9 ps at both corners. The 2 ps bound leaves
-# room for that without hiding a fault worth finding at the top: a changed
-# arc, a missed hold path, or the slow corner's clock-to-output in the fast
-# view is ten to a few hundred picoseconds off.
-TOLERANCE_PS = 2.0
+# BOUNDS
+# A model must never promise more than the routed block. Its tables are
+# written to 0.01 ps, which is all the optimism that an arc may show
+# against flat timing. Read at zero port slew and the constraints' load, an
+# arc equals the flat figure of its worst path but for the interpolation in
+# load between table points 3 to 9 fF apart, which came to under 0.9 ps on
+# this block, so an arc may be 2 ps pessimistic. A port that the block was
+# closed to by a bound ignoring clock latency has two figures, the bound's
+# and the path's against its clock, and its arc must lie within 2 ps of one
+# of them. Arcs more than 10 ps over either figure are listed.
+ROUNDING_PS = 0.01
+BOUND_PS = 2.0
+LISTED_PS = 10.0
 
 # Flat figure and the Liberty arc that stands for it: timing type, whether
 # the group carries an sdf_cond (the model's early times), and the table
@@ -28,6 +32,10 @@ ARCS = {
     "insertion_max": ("max_clock_tree_path", False, "cell_rise", "cell_fall"),
     "insertion_min": ("min_clock_tree_path", False, "cell_rise", "cell_fall"),
 }
+
+# Setup, hold, clock-to-output and the latest insertion are pessimistic
+# when higher, the earliest clock-to-output and insertion when lower.
+EARLY_KINDS = {"early", "insertion_min"}
 
 failures = []
 
@@ -354,12 +362,22 @@ def read_flat(path):
             header = dict(zip(line.split()[1::2], line.split()[2::2]))
             continue
         fields = line.split("\t")
-        if len(fields) != 5 or fields[2] not in list(ARCS) + ["budget"]:
+        if len(fields) != 5 or fields[2] not in ARCS or fields[3] not in ("rise", "fall"):
             print(f"FAIL flat: unparsed line in {path}: {line}")
             sys.exit(1)
-        figures[tuple(fields[:4])] = float(fields[4])
-    if not header or "mode" not in header or "corner" not in header or "load_ff" not in header:
+        try:
+            figures[tuple(fields[:4])] = float(fields[4])
+        except ValueError:
+            print(f"FAIL flat: unparsed figure in {path}: {line}")
+            sys.exit(1)
+    if not header or not {"mode", "corner", "load_ff", "exceptions"} <= set(header):
         print(f"FAIL flat: {path} has no header line")
+        sys.exit(1)
+    if header["exceptions"] not in ("closed", "raw"):
+        print(f"FAIL flat: {path} has exceptions {header['exceptions']}, not closed or raw")
+        sys.exit(1)
+    if not figures:
+        print(f"FAIL flat: {path} holds no figure")
         sys.exit(1)
     return header, figures
 
@@ -375,57 +393,78 @@ def read_model(mode, corner, path, load):
     return arcs
 
 
-def check_model(mode, corner, path, flat_path, waivers):
-    check = f"model {mode} {corner}"
-    header, flat = read_flat(flat_path)
-    arcs = read_model(mode, corner, path, float(header["load_ff"]))
-    budgets = {(port, clock) for port, clock, kind, _ in flat if kind == "budget"}
-    budgets |= {(port, clock) for port, clock, kind, _ in flat if kind.startswith("insertion")}
-    if not budgets:
-        fail(check, f"no port of {flat_path} has a budget")
+def pessimism(kind, model, figure):
+    return figure - model if kind in EARLY_KINDS else model - figure
+
+
+def describe(key):
+    port, clock, kind, edge = key
+    return f"{kind} of {port} ({edge}) against {clock}"
+
+
+def judge(arcs, closed, raw):
+    """Each arc of the model against the flat figures of the block as closed
+    and of its paths without the exceptions. Returns the failures, the
+    arcs to move (key, figure), the listed arcs and the worst figures."""
+    problems, moves, listed = [], [], []
     worst = {}
-    compared = 0
-    for key, figure in sorted(flat.items()):
-        port, clock, kind, edge = key
-        if kind == "budget" or (port, clock) not in budgets:
+    left_out = 0
+    for key in sorted(set(arcs) | set(closed) | set(raw)):
+        kind = key[2]
+        model, bound, path = arcs.get(key), closed.get(key), raw.get(key)
+        if model is None:
+            if bound is None:
+                left_out += 1
+            else:
+                problems.append(f"no {describe(key)}, flat {bound:.2f} ps")
             continue
-        if key not in arcs:
-            fail(check, f"no {kind} arc of {port} ({edge}) against {clock}, flat {figure:.1f} ps")
+        if bound is None and path is None:
+            problems.append(f"{describe(key)} has no flat path")
             continue
-        value = arcs[key]
-        difference = value - figure
-        compared += 1
-        limit = TOLERANCE_PS
-        waiver = waivers.get((port, clock, kind, edge))
-        if waiver is not None:
-            limit = waiver["max_ps"]
-            waiver["used"] = True
-            print(f"{check}: waived {kind} of {port} ({edge}) against {clock}, "
-                  f"{difference:+.1f} ps, bound {limit:.1f} ps")
-        if abs(difference) > limit:
-            fail(check, f"{kind} of {port} ({edge}) against {clock} is {value:.1f} ps, "
-                 f"flat {figure:.1f} ps, {difference:+.1f} ps over {limit:.1f}")
-        if waiver is None and (kind not in worst or abs(difference) > abs(worst[kind][0])):
-            worst[kind] = (difference, port, edge)
-    for key in sorted(set(arcs) - set(flat)):
-        port, clock, kind, edge = key
-        if (port, clock) in budgets and not kind.startswith("insertion"):
-            fail(check, f"{kind} arc of {port} ({edge}) against {clock} has no flat path")
-    unbudgeted = sorted({port for port, clock, _, _ in arcs} - {port for port, _ in budgets})
-    print(f"{check}: {compared} arcs of {len(budgets)} budgeted ports and clocks compared")
-    for kind, (difference, port, edge) in sorted(worst.items()):
-        print(f"{check}: worst {kind} {difference:+.2f} ps at {port} ({edge})")
-    if unbudgeted:
-        print(f"{check}: not compared, without a budget in the mode: {compress(unbudgeted)}")
+        figure = bound if bound is not None else path
+        over = pessimism(kind, model, figure)
+        if over < -ROUNDING_PS:
+            moves.append((key, figure))
+            problems.append(f"{describe(key)} is {model:.2f} ps, flat {figure:.2f} ps, "
+                            f"{-over:.2f} ps optimistic")
+            continue
+        nearest = min(pessimism(kind, model, value) for value in (bound, path) if value is not None)
+        if nearest > BOUND_PS:
+            problems.append(f"{describe(key)} is {model:.2f} ps, flat {figure:.2f} ps, "
+                            f"{nearest:.2f} ps pessimistic, over {BOUND_PS:.1f}")
+        farthest = max(pessimism(kind, model, value) for value in (bound, path) if value is not None)
+        if bound is None:
+            listed.append((key, farthest, f"model {model:.2f} ps, path {path:.2f} ps, "
+                           f"no {kind} check in the block as closed"))
+        elif farthest > LISTED_PS:
+            listed.append((key, farthest, f"model {model:.2f} ps, bound {bound:.2f} ps, "
+                           f"path {path:.2f} ps" if path is not None else f"model {model:.2f} ps, "
+                           f"bound {bound:.2f} ps, no path without the exceptions"))
+        least, most = worst.get(kind, ((over, key), (over, key)))
+        worst[kind] = (min(least, (over, key)), max(most, (over, key)))
+    return problems, moves, listed, worst, left_out
+
+
+def check_model(mode, corner, path, flat_paths):
+    check = f"model {mode} {corner}"
+    header, closed = read_flat(flat_paths["closed"])
+    raw_header, raw = read_flat(flat_paths["raw"])
+    if header["load_ff"] != raw_header["load_ff"]:
+        print(f"FAIL flat: {flat_paths['closed']} and {flat_paths['raw']} differ in load")
+        sys.exit(1)
+    arcs = read_model(mode, corner, path, float(header["load_ff"]))
+    problems, _, listed, worst, left_out = judge(arcs, closed, raw)
+    for problem in problems:
+        fail(check, problem)
+    compared = sum(1 for key in arcs if key in closed or key in raw)
+    print(f"{check}: {compared} arcs compared, {left_out} flat checks that the model and the block "
+          f"as closed both leave out")
+    for kind, ((least, least_key), (most, most_key)) in sorted(worst.items()):
+        print(f"{check}: {kind} from {least:+.2f} ps ({least_key[0]} {least_key[3]}) "
+              f"to {most:+.2f} ps ({most_key[0]} {most_key[3]}) over flat")
+    for key, over, note in listed:
+        print(f"{check}: listed {describe(key)}, {over:.1f} ps over, {note}")
     return arcs
-
-
-def compress(names):
-    counts = {}
-    for name in names:
-        base = re.sub(r"\[\d+\]$", "", name)
-        counts[base] = counts.get(base, 0) + 1
-    return ", ".join(f"{base} ({count} bits)" if count > 1 else base for base, count in counts.items())
 
 
 def main():
@@ -434,47 +473,32 @@ def main():
     parser.add_argument("--bumps", required=True)
     parser.add_argument("--sources", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--flat", nargs="*", default=[])
-    parser.add_argument("--compare", nargs="*", default=["ss", "ff"], help="corners compared with flat timing")
+    parser.add_argument("--flat", nargs="*", default=[], help="flat timing, closed and raw")
     parser.add_argument("--model", action="append", default=[], help="MODE:CORNER:FILE")
-    parser.add_argument("--waivers")
     args = parser.parse_args()
-
-    waivers = {}
-    if args.waivers:
-        try:
-            entries = tomllib.loads(read_text(args.waivers)).get("waiver", [])
-            for entry in entries:
-                key = (entry["port"], entry["clock"], entry["kind"], entry["edge"])
-                waivers[key] = {"max_ps": float(entry["max_ps"]), "reason": entry["reason"], "used": False}
-        except (tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
-            print(f"FAIL inputs: cannot read the waivers in {args.waivers} ({error})")
-            sys.exit(1)
 
     flats = {}
     for path in args.flat:
         header, _ = read_flat(path)
-        flats[(header["mode"], header["corner"])] = path
+        flats.setdefault((header["mode"], header["corner"]), {})[header["exceptions"]] = path
     for item in args.model:
         if item.count(":") < 2:
             print(f"FAIL inputs: model {item} is not MODE:CORNER:FILE")
             sys.exit(1)
         read_text(item.split(":", 2)[2])
     read_text(args.lef)
+    if not args.model:
+        print("FAIL inputs: no model given")
+        sys.exit(1)
 
     check_lef(args.lef, args.def_file, args.bumps, args.sources)
-    compared = 0
     for item in args.model:
         mode, corner, path = item.split(":", 2)
-        if (mode, corner) in flats:
-            arcs = check_model(mode, corner, path, flats[(mode, corner)], waivers)
-            compared += 1
-        elif corner in args.compare:
-            print(f"FAIL model {mode} {corner}: no flat timing to compare it with")
+        flat_paths = flats.get((mode, corner), {})
+        if set(flat_paths) != {"closed", "raw"}:
+            print(f"FAIL model {mode} {corner}: no closed and raw flat timing to compare it with")
             sys.exit(1)
-        else:
-            arcs = read_model(mode, corner, path, 0.0)
-            print(f"model {mode} {corner}: {len(arcs)} arcs read, not compared at this corner")
+        arcs = check_model(mode, corner, path, flat_paths)
         clocks = sorted({clock for _, clock, kind, _ in arcs if kind == "insertion_max"})
         insertion = ", ".join(f"{clock} {arcs[(clock, clock, 'insertion_min', 'rise')]:.1f} to "
                               f"{arcs[(clock, clock, 'insertion_max', 'rise')]:.1f} ps"
@@ -484,17 +508,12 @@ def main():
         else:
             print(f"model {mode} {corner}: insertion {insertion}")
 
-    if any((mode, corner) in flats for mode, corner, _ in (item.split(":", 2) for item in args.model)):
-        for (port, clock, kind, edge), waiver in sorted(waivers.items()):
-            if not waiver["used"]:
-                fail("waivers", f"the waiver of {kind} at {port} ({edge}) against {clock} matches no arc")
-
     for failure in failures:
         print(failure)
     if failures:
         sys.exit(1)
-    print(f"pass views: the LEF and {len(args.model)} models agree with the layout, "
-          f"{compared} of them against flat timing")
+    print(f"pass views: the LEF and {len(args.model)} models agree with the layout; no arc is more "
+          f"than {ROUNDING_PS} ps optimistic or more than {BOUND_PS:.0f} ps pessimistic against flat timing")
 
 
 if __name__ == "__main__":

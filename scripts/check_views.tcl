@@ -6,12 +6,15 @@ source [file join [file dirname [info script]] .. flow dia handoff.tcl]
 # captured at the edge of one clock with no external delay, no uncertainty
 # and no slew at the ports. Each line gives a port's worst setup, hold or
 # clock-to-output figure against one clock, for a rising and a falling port.
+# The closed run keeps the mode's exceptions. The raw run reads a copy of
+# the constraints without them, as the model writer leaves out the bounds.
 set mode [env_or VIEWS_MODE func_on]
 set corner [env_or VIEWS_CORNER ss]
+set exceptions [env_or VIEWS_EXCEPTIONS closed]
 set sdc [env_or VIEWS_SDC $handoff_work/sdc/dia_$mode.sdc]
 set spef [env_or VIEWS_SPEF $handoff_dir/dia_$corner.spef]
 set load [env_or VIEWS_LOAD_FF 4]
-set report [env_or VIEWS_FLAT $handoff_work/flat_${mode}_$corner.tsv]
+set report [env_or VIEWS_FLAT $handoff_work/flat_${exceptions}_${mode}_$corner.tsv]
 
 proc fail {message} {
   puts "FAIL views: $message"
@@ -43,59 +46,43 @@ foreach port [all_inputs] {
   }
 }
 
-proc worst_slack {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+# A figure is the path's arrival and margin less the capture clock's
+# latency. A port under set_max_delay -ignore_clock_latency thus reads as
+# the block was closed to it, with no clock latency on either side.
+proc worst_figure {kind args} {
+  set delay [expr {$kind in {setup late} ? "max" : "min"}]
+  set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return ""
   }
-  return [get_property [lindex $paths 0] slack]
-}
-
-proc path_clock {property args} {
-  set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return ""
+  set path [lindex $paths 0]
+  set arrival [$path data_arrival_time]
+  set margin [$path margin]
+  set latency [$path target_clk_delay]
+  switch $kind {
+    setup - late {set figure [expr {$arrival + $margin - $latency}]}
+    hold {set figure [expr {$latency + $margin - $arrival}]}
+    early {set figure [expr {$arrival - $margin - $latency}]}
   }
-  set clock [get_property [lindex $paths 0] $property]
-  return [expr {$clock eq "" ? "" : [get_name $clock]}]
+  return [expr {$figure * 1e12}]
 }
 
 set out [open $report.new w]
-puts $out "# mode $mode corner $corner load_ff $load"
-
-# BUDGETS
-# The ports that the mode times against a clock, before their delays are
-# replaced. Resets, the sleep handshake and the scan ports are only bounded
-# or cut in the functional modes.
-foreach port $data_inputs {
-  set clock [path_clock startpoint_clock -from $port]
-  if {$clock ne ""} {
-    puts $out [format "%s\t%s\tbudget\t-\t0" [get_full_name $port] $clock]
-  }
-}
-foreach port [all_outputs] {
-  set clock [path_clock endpoint_clock -to $port]
-  if {$clock ne ""} {
-    puts $out [format "%s\t%s\tbudget\t-\t0" [get_full_name $port] $clock]
-  }
-}
+puts $out "# mode $mode corner $corner load_ff $load exceptions $exceptions"
 
 # SETUP AND HOLD
 # A delay without -add_delay replaces the mode's budget on the port.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set period [get_property $clock period]
   set_input_delay 0 -clock $clock $data_inputs
   foreach port $data_inputs {
     set port_name [get_full_name $port]
     foreach edge {rise fall} {
-      set slack [worst_slack -${edge}_from $port -to $clock -path_delay max]
-      if {$slack ne ""} {
-        puts $out [format "%s\t%s\tsetup\t%s\t%.3f" $port_name $name $edge [expr {$period - $slack}]]
-      }
-      set slack [worst_slack -${edge}_from $port -to $clock -path_delay min]
-      if {$slack ne ""} {
-        puts $out [format "%s\t%s\thold\t%s\t%.3f" $port_name $name $edge [expr {-$slack}]]
+      foreach kind {setup hold} {
+        set figure [worst_figure $kind -${edge}_from $port -to $clock]
+        if {$figure ne ""} {
+          puts $out [format "%s\t%s\t%s\t%s\t%.3f" $port_name $name $kind $edge $figure]
+        }
       }
     }
   }
@@ -109,49 +96,52 @@ foreach clock [all_clocks] {
 unset_timing_derate
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set period [get_property $clock period]
   set_output_delay 0 -clock $clock [all_outputs]
   foreach port [all_outputs] {
     set port_name [get_full_name $port]
     foreach edge {rise fall} {
-      set slack [worst_slack -from $clock -${edge}_to $port -path_delay max]
-      if {$slack ne ""} {
-        puts $out [format "%s\t%s\tlate\t%s\t%.3f" $port_name $name $edge [expr {$period - $slack}]]
-      }
-      set slack [worst_slack -from $clock -${edge}_to $port -path_delay min]
-      if {$slack ne ""} {
-        puts $out [format "%s\t%s\tearly\t%s\t%.3f" $port_name $name $edge $slack]
+      foreach kind {late early} {
+        set figure [worst_figure $kind -from $clock -${edge}_to $port]
+        if {$figure ne ""} {
+          puts $out [format "%s\t%s\t%s\t%s\t%.3f" $port_name $name $kind $edge $figure]
+        }
       }
     }
   }
 }
 
 # INSERTION
-# The latest and earliest rising clock arrival over the registers and
-# macros that each clock reaches.
+# The latest and earliest clock arrival, for each edge at the clock pin,
+# over the registers and macros that each clock reaches, counted from the
+# edge in the clock's waveform.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set late ""
-  set early ""
-  foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
-    set max [get_property $pin arrival_max_rise]
-    set min [get_property $pin arrival_min_rise]
-    if {![string is double -strict $max] || abs($max) > 1e6} {
-      continue
+  set pins [all_registers -clock $name -rise_clock $name -clock_pins]
+  foreach edge {rise fall} edge_time [lmap time [$clock waveform] {expr {$time * 1e12}}] {
+    set late ""
+    set early ""
+    foreach pin $pins {
+      set max [get_property $pin arrival_max_$edge]
+      set min [get_property $pin arrival_min_$edge]
+      if {![string is double -strict $max] || abs($max) > 1e6} {
+        continue
+      }
+      set max [expr {$max - $edge_time}]
+      set min [expr {$min - $edge_time}]
+      if {$late eq "" || $max > $late} {
+        set late $max
+      }
+      if {$early eq "" || $min < $early} {
+        set early $min
+      }
     }
-    if {$late eq "" || $max > $late} {
-      set late $max
+    if {$late eq ""} {
+      fail "$name reaches no register"
     }
-    if {$early eq "" || $min < $early} {
-      set early $min
-    }
+    puts $out [format "%s\t%s\tinsertion_max\t%s\t%.3f" $name $name $edge $late]
+    puts $out [format "%s\t%s\tinsertion_min\t%s\t%.3f" $name $name $edge $early]
   }
-  if {$late eq ""} {
-    fail "$name reaches no register"
-  }
-  puts $out [format "%s\t%s\tinsertion_max\trise\t%.3f" $name $name $late]
-  puts $out [format "%s\t%s\tinsertion_min\trise\t%.3f" $name $name $early]
 }
 close $out
 file rename -force $report.new $report
-puts "pass views: flat timing of mode $mode at $corner written to $report"
+puts "pass views: flat timing of mode $mode at $corner with the $exceptions constraints written to $report"

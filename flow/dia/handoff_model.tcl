@@ -20,8 +20,5 @@ read_spef $spef
 # MODEL
 # The model's delays, the clock tree's among them, are written without the
 # mode's derates, which the top applies to the model as to any cell. Its
-# setup and hold times carry them.
-set scratch $handoff_work/dia_${mode}_$corner.lib
-write_timing_model -library_name dia_${mode}_$corner -cell_name dia $scratch
-write_view $scratch $handoff_dir/dia_${mode}_$corner.lib \
-  "/* Written by make handoff (flow/dia/handoff_model.tcl) and copied to handoff/ by make handoff_commit */"
+# setup and hold times carry them. The bound step of make handoff reads it.
+write_timing_model -library_name dia_${mode}_$corner -cell_name dia $handoff_work/dia_${mode}_$corner.written.lib
