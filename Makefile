@@ -242,7 +242,7 @@ bumps_check: $(PNR_DIR)/1_floorplan.odb
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_DIR := build/checks/own
-OWN_SCRIPTS := scan_sim power_sim bist_sim bist_faults check_clock check_figures check_floorplan check_latency check_views
+OWN_SCRIPTS := scan_sim power_sim bist_sim bist_faults check_clock check_figures check_floorplan check_latency check_views drc_standin
 
 .PHONY: signoff signoff_run own_scripts
 signoff:

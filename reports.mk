@@ -70,10 +70,13 @@ paths_report_bad:
 # DRC WINDOWS
 # Sign-off's DRC judges a fifth of the die's 10 um windows, drawn by seed
 # and weighted by wiring. Each seed runs alone with its own output folder,
-# and drc_windows counts the windows that the runs have judged.
+# and drc_windows counts the windows that the runs have judged and lists
+# those never judged. Seed 0 is the draw of the whole sign-off run.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 DRC_SEED_THREADS ?= 3
-DRC_RUNS := $(foreach seed,$(DRC_SEEDS),build/signoff/drc_s$(seed))
+DRC_SEED_ZERO_RUN ?= build/signoff/dia
+DRC_RUNS := $(DRC_SEED_ZERO_RUN) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_s$(seed))
+DRC_UNJUDGED := runs/drc_unjudged.tsv
 
 .PHONY: drc_seeds drc_windows drc_windows_bad
 drc_seeds: $(PNR_DIR)/6_final.gds
@@ -84,7 +87,7 @@ drc_seeds: $(PNR_DIR)/6_final.gds
 	done
 
 drc_windows:
-	python3 scripts/drc_windows.py --gds $(PNR_DIR)/6_final.gds $(DRC_RUNS)
+	python3 scripts/drc_windows.py --gds $(PNR_DIR)/6_final.gds --unjudged $(DRC_UNJUDGED) $(DRC_RUNS)
 
 # A run folder without window cuts must fail the count.
 drc_windows_bad:
@@ -93,3 +96,64 @@ drc_windows_bad:
 	  cat $(CHECKS_BAD_DIR)/drc_windows.rpt; echo "the window count passed a run without windows"; exit 1; fi
 	@grep -h "^FAIL" $(CHECKS_BAD_DIR)/drc_windows.rpt
 	@echo "the window count rejected a run without windows"
+
+# DRC STAND-IN
+# The flow's own deck judges the windows that no draw has judged. Its
+# verdict admits only the rules that stock material of the flow and kit
+# breaks as well, found by drc_stock over every window of three layouts:
+# the flow's stock design, the kit's default vias on minimum-width wires,
+# and each kit cell that the layout uses, alone beside a tap cell. The stock
+# design alone has no grid above M6 and no scan flop. The scratch folder
+# holds the window cuts and the edited copies of the deck.
+DRC_DECK ?= $(ASAP7_DIR)/drc/asap7.lydrc
+DRC_JOBS ?= 4
+DRC_SCRATCH ?= /var/cache/dia-drc
+DRC_STOCK_RULES := runs/drc_stock_rules.tsv runs/drc_stock_vias.tsv runs/drc_stock_cells.tsv
+DRC_STOCK_DIR ?= /var/cache/dia-drc-stock
+DRC_STOCK_CONFIG ?= $(FLOW_HOME)/designs/asap7/gcd/config.mk
+DRC_STOCK_GDS := $(DRC_STOCK_DIR)/results/asap7/gcd/base/6_final.gds
+DRC_KIT_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+DRC_BAD_WINDOW ?= 12,12
+drc_standin_run = python3 scripts/drc_standin.py --deck $(DRC_DECK) --jobs $(DRC_JOBS) $(1)
+
+.PHONY: drc_standin drc_standin_bad drc_stock
+drc_standin: $(PNR_DIR)/6_final.gds
+	$(call run_check,$(CHECKS_DIR)/drc_standin.rpt,$(call drc_standin_run,--gds $(PNR_DIR)/6_final.gds \
+	  --windows $(DRC_UNJUDGED) --stock-rules $(DRC_STOCK_RULES) --scratch $(DRC_SCRATCH)/standin))
+
+# The stock design runs in a clean environment, since the settings that this
+# Makefile exports would reach its flow.
+$(DRC_STOCK_GDS):
+	@mkdir -p $(DRC_STOCK_DIR)
+	cd $(DRC_STOCK_DIR) && env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME=$(FLOW_HOME) \
+	  make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DRC_STOCK_CONFIG) NUM_CORES=$(DRC_JOBS) \
+	  OPENROAD_EXE=$$(command -v $(ROUTER)) > flow.log 2>&1 || { tail -20 flow.log; exit 1; }
+
+# Arguments: GDS, rule list, what the GDS is, scratch name.
+define drc_stock_list
+	@$(call drc_standin_run,--gds $(1) --all-windows --write-rules $(2) --source "$(3)" \
+	  --scratch $(DRC_SCRATCH)/$(4)) > $(DRC_SCRATCH)/$(4).rpt 2>&1; status=$$?; \
+	  cat $(DRC_SCRATCH)/$(4).rpt; exit $$status
+endef
+
+drc_stock: $(DRC_STOCK_GDS) $(PNR_DIR)/6_final.def
+	@mkdir -p $(DRC_SCRATCH)/probe
+	$(call drc_stock_list,$(DRC_STOCK_GDS),runs/drc_stock_rules.tsv,the flow's gcd design,stock)
+	python3 scripts/drc_kit_vias.py --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --deck $(DRC_DECK) \
+	  --out $(DRC_SCRATCH)/probe/kit_vias.gds
+	$(call drc_stock_list,$(DRC_SCRATCH)/probe/kit_vias.gds,runs/drc_stock_vias.tsv,the kit's default vias,vias)
+	python3 scripts/drc_kit_cells.py --def $(PNR_DIR)/6_final.def --gds $(DRC_KIT_GDS) \
+	  --tap TAPCELL_ASAP7_75t_R --out $(DRC_SCRATCH)/probe/kit_cells.gds
+	$(call drc_stock_list,$(DRC_SCRATCH)/probe/kit_cells.gds,runs/drc_stock_cells.tsv,the kit's cells that the layout uses,cells)
+
+# A copy of the GDS with two M5 bars 20 nm apart in one listed window must
+# fail on M5.S.1 in that window.
+drc_standin_bad: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(DRC_SCRATCH)/bad
+	python3 $(CASES)/drc_spacing.py --gds $(PNR_DIR)/6_final.gds --out $(DRC_SCRATCH)/bad/6_final.gds --window $(DRC_BAD_WINDOW)
+	@if $(call drc_standin_run,--gds $(DRC_SCRATCH)/bad/6_final.gds --windows $(DRC_UNJUDGED) --only $(DRC_BAD_WINDOW) \
+	  --stock-rules $(DRC_STOCK_RULES) --scratch $(DRC_SCRATCH)/bad) > $(DRC_SCRATCH)/bad/drc_standin.rpt 2>&1; then \
+	  cat $(DRC_SCRATCH)/bad/drc_standin.rpt; echo "FAIL drc_standin_bad: the stand-in passed the planted spacing error"; exit 1; fi
+	@grep -h "M5.S.1 in window $(DRC_BAD_WINDOW)" $(DRC_SCRATCH)/bad/drc_standin.rpt || \
+	  { cat $(DRC_SCRATCH)/bad/drc_standin.rpt; echo "FAIL drc_standin_bad: rejected, but not for M5.S.1 in window $(DRC_BAD_WINDOW)"; exit 1; }
+	@echo "the DRC stand-in rejected the planted spacing error"
