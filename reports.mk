@@ -107,9 +107,9 @@ drc_windows_bad:
 # holds the window cuts and the edited copies of the deck.
 DRC_DECK ?= $(ASAP7_DIR)/drc/asap7.lydrc
 DRC_JOBS ?= 4
-DRC_SCRATCH ?= /var/cache/dia-drc
+DRC_SCRATCH ?= build/drc
 DRC_STOCK_RULES := runs/drc_stock_rules.tsv runs/drc_stock_vias.tsv runs/drc_stock_cells.tsv
-DRC_STOCK_DIR ?= /var/cache/dia-drc-stock
+DRC_STOCK_DIR ?= $(abspath build/drc_stock)
 DRC_STOCK_CONFIG ?= $(FLOW_HOME)/designs/asap7/gcd/config.mk
 DRC_STOCK_GDS := $(DRC_STOCK_DIR)/results/asap7/gcd/base/6_final.gds
 DRC_KIT_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

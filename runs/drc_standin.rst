@@ -119,7 +119,7 @@ Rules that stock blocks break
 -----------------------------
 
 The flow's own design for the kit, gcd, went through the flow unchanged
-into /var/cache/dia-drc-stock with NUM_CORES=4: synthesis by the flow's own
+into the scratch folder build/drc_stock with NUM_CORES=4: synthesis by the flow's own
 script, and floorplan to routing on the router, given to the flow as
 OPENROAD_EXE because the team places and routes with it (it ran the whole
 stock flow without a change). The GDS is merged by the flow's KLayout
@@ -284,7 +284,7 @@ change of the routed layout, which this release does not make. The
 stand-in therefore fails, and the item stays open.
 
 Every marker, with its box, is in the stand-in's markers.tsv in the
-scratch folder (/var/cache/dia-drc/standin).
+scratch folder (build/drc/standin).
 
 Bad input
 ---------
