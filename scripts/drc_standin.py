@@ -294,6 +294,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a deck may run on one window")
     parser.add_argument("--klayout", default="klayout")
     arguments = parser.parse_args()
+
+    # The deck runs in its cut's folder, so every path given to it is made
+    # absolute here.
+    arguments.scratch = arguments.scratch.resolve()
     started = time.time()
 
     if arguments.write_rules is None and arguments.stock_rules is None:
