@@ -281,7 +281,15 @@ With the three stock lists, 154 markers of three rules remain outside
 them: M5.S.5 (152) and the one M4 tip to tip counted under M4.S.3 and
 M4.S.4. They come from the router's wiring and can only be removed by a
 change of the routed layout, which this release does not make. The
-stand-in therefore fails, and the item stays open.
+stand-in therefore fails, and the item stays open. The clean run of
+release 1.0.1 (commit b3d9a30, ``make signoff`` with 12 jobs, 1,729 s)
+gave the same markers:
+
+.. code-block:: text
+
+   FAIL drc_standin: 124 of 124 windows judged, 52628 markers of 11 rules, 154
+   outside the 14 stock rules; M4.S.3 in 1 windows (2,8); M4.S.4 in 1 windows
+   (2,8); M5.S.5 in 32 windows (2,8 2,14 3,12 3,13 3,14 4,10 9,9 9,11 ...)
 
 Every marker, with its box, is in the stand-in's markers.tsv in the
 scratch folder (build/drc/standin).
