@@ -127,12 +127,36 @@ $(PNR_DIR)/5_route.stamp: $(PNR_DIR)/4_cts.odb FORCE
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.stamp
 	$(call run_stage,5_route,flow/dia/route.tcl)
 
-# FINISH
-$(PNR_DIR)/6_final.stamp: $(PNR_DIR)/5_route.odb FORCE
+# FILL
+$(PNR_DIR)/6_fill.stamp: $(PNR_DIR)/5_route.odb FORCE
 	$(call stamp,$(LATE_LIBRARY) flow/dia/finish.tcl $< $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
 
+$(PNR_DIR)/6_fill.odb: $(PNR_DIR)/6_fill.stamp
+	$(call run_stage,6_fill,flow/dia/finish.tcl)
+
+# DECK PATCHES
+# The filled layout is streamed, and scripts/drc_patch.py finds the metal
+# pieces that clear the deck's spacing rules which the router does not
+# follow (see the script). Both layers run side by side, in about 20
+# minutes. The stamp holds the filled DEF, not its GDS, whose header
+# carries the date.
+$(PNR_DIR)/6_patches.stamp: $(PNR_DIR)/6_fill.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_fill.def $(PNR_DIR)/6_fill.shapes.tsv scripts/drc_patch.py scripts/gds_merge.py,patches)
+
+$(PNR_DIR)/6_patches.tsv: $(PNR_DIR)/6_patches.stamp
+	$(call gds_merge,$(PNR_DIR)/6_fill.def,$(PNR_DIR)/6_fill.gds)
+	@echo "running deck patches"
+	@python3 scripts/drc_patch.py --gds $(PNR_DIR)/6_fill.gds --shapes $(PNR_DIR)/6_fill.shapes.tsv --out $@.new \
+	  --report $(PNR_DIR)/6_patches.rpt > $(PNR_DIR)/6_patches.log 2>&1 || { rm -f $@.new; tail -5 $(PNR_DIR)/6_patches.log; exit 1; }
+	@mv $@.new $@
+	@grep -h "^drc_patch:" $(PNR_DIR)/6_patches.log
+
+# FINAL
+$(PNR_DIR)/6_final.stamp: $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv FORCE
+	$(call stamp,$(LATE_LIBRARY) flow/dia/patch.tcl $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
+
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.stamp
-	$(call run_stage,6_final,flow/dia/finish.tcl)
+	$(call run_stage,6_final,flow/dia/patch.tcl)
 
 # GDS
 # The kit has no layout of the SRAM and register file models, so their cells

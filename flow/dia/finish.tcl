@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] post_place.tcl]
+source [file join [file dirname [info script]] deck_patches.tcl]
 
-stage_start 6_final
+stage_start 6_fill
 set_thread_count $thread_count
 read_built_stage 5_route
 
@@ -30,28 +31,14 @@ if {abs($row_gap) > [master_area [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R
 # SUPPLIES
 set region_supplied [connect_supplies]
 
-# CHECKS
-check_placement -verbose -report_file_name $build_dir/6_final.placement.rpt
-set antennas [check_antennas -report_file $build_dir/6_final.antenna.rpt]
-set drc_markers [count_drc_markers 6_final]
-
 # SAVE
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $build_dir/6_final.v
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
-set figures [dict merge [fill_figures [design_figures]] [timing_figures 6_final] [memory_figures]]
+# The final stage reads this database and adds the deck patches, which
+# scripts/drc_patch.py finds in the GDS streamed from this DEF and in the
+# M4 and M5 shapes of every net written here.
+write_db $build_dir/6_fill.odb
+write_def $build_dir/6_fill.def
+write_layer_shapes $build_dir/6_fill.shapes.tsv {M4 M5}
+set figures [fill_figures [design_figures]]
 dict set figures fill_added $fill_added
-dict set figures antenna_violations $antennas
-dict set figures drc_markers $drc_markers
 dict set figures region_supplied $region_supplied
-write_stage_report 6_final $figures
-if {$drc_markers > 0} {
-  error "the final layout has $drc_markers design rule markers"
-}
+write_stage_report 6_fill $figures

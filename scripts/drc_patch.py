@@ -1,0 +1,346 @@
+"""Metal patches that clear the deck's M4 and M5 spacing markers in the
+router's wiring.
+
+The router follows the technology LEF, which does not state four spacing
+rules of the flow's KLayout deck for the kit: M5.S.5 (two M5 shapes on
+adjacent tracks must run side by side for 44 nm or not at all), M4.S.2
+(40 nm between M4 ends along a track) and M4.S.3/M4.S.4 (40 nm between M4
+ends on adjacent tracks). The routed layout breaks them where a wire or a
+via pad ends a few nanometres past its neighbour's end.
+
+This script reads the GDS streamed from the filled layout and the layer
+shapes of every net (written by the fill stage), evaluates the deck's
+width and spacing lines of M4 and M5 as the deck states them, and for each
+marker of those rules looks for one piece of metal that lengthens the end
+of a signal wire along its own track, on the track's width, so that:
+
+* the marker clears;
+* no other marker of the layer's width and spacing lines, nor of the
+  technology's corner spacing (40 nm between convex corners that face each
+  other diagonally), appears within 300 nm;
+* the piece touches no shape of another net.
+
+The shortest such piece wins, on either end of either shape of the marker.
+A marker that no piece clears is listed in the report and left; the deck
+checks judge the result. Pieces are taken one after another, each against
+the layout with the earlier ones in it.
+
+Output: one line a piece (net, layer, box in nanometres), applied to the
+database by the final stage; and a report of the markers before and after
+by rule.
+"""
+import argparse
+import collections
+import concurrent.futures
+import pathlib
+import sys
+import time
+
+import klayout.db as db
+
+# The GDS unit is a quarter nanometre; the database's is a nanometre.
+GDS_UNIT_UM = 0.00025
+Q = 4
+
+# Layer, GDS layer number, wire direction, and the rules a patch clears.
+# M4.S.5 is a rule that the flow's stock design breaks as well: a patch must
+# not add to it, but it is not a target.
+LAYERS = {
+    "M5": (50, "vertical", ("S.1", "S.2", "S.3", "S.4", "S.5")),
+    "M4": (40, "horizontal", ("S.1", "S.2", "S.3", "S.4")),
+}
+PIN_DATATYPE = 251
+
+# Extensions tried, in nanometres, shortest first.
+EXTENSIONS = list(range(1, 49)) + list(range(52, 204, 4))
+
+NEIGHBOURHOOD = 600  # nm of layout read around a candidate
+JUDGED = 300         # nm around a candidate within which no marker may appear
+REACH = 48           # nm: the longest reach of the targets (M4.S.3's growth)
+
+
+def nm(value):
+    return value * Q
+
+
+def rules(region, vertical):
+    """The deck's width and spacing lines of one routing layer, as edges,
+    plus the technology's corner spacing ('C')."""
+    projection = db.Region.Projection
+    along = 90 if vertical else 0    # edges that run with the wires
+    across = 0 if vertical else 90   # wire ends
+    found = [
+        ("W.1", region.width_check(nm(24), False, projection).edges().with_angle(along, False)),
+        ("W.5", region.width_check(nm(44), False, projection).edges().with_angle(across, False)),
+        ("S.1", region.space_check(nm(24), False, projection).edges().with_angle(along, False)),
+    ]
+    s2 = region.space_check(nm(40), False, projection).edges().with_angle(across, False)
+    found.append(("S.2", s2))
+    grown = region.sized(0, nm(48), 2)
+    s3 = grown.space_check(nm(40), False, projection).edges().with_angle(across, False)
+    s4 = grown.notch_check(nm(40), False, projection).edges().with_angle(across, False)
+    found.append(("S.3", (s3 - s2) & region))
+    found.append(("S.4", (s4 - s2) & region))
+    found.append(("S.5", region.space_check(nm(25), False, projection).edges()
+                  .with_angle(along, False).with_length(0, nm(44), False)))
+    # The technology's end-of-line keep-out, as the router's check was seen
+    # to apply it: 48 nm between two ends on one track.
+    found.append(("K", region.space_check(nm(48), False, projection).edges().with_angle(across, False)))
+    corner = db.Edges()
+    for pair in region.space_check(nm(40), False, db.Region.Euclidian).each():
+        a, b = pair.first.bbox(), pair.second.bbox()
+        if min(a.right, b.right) - max(a.left, b.left) <= 0 and min(a.top, b.top) - max(a.bottom, b.bottom) <= 0:
+            corner.insert(pair.first)
+            corner.insert(pair.second)
+    found.append(("C", corner))
+    return found
+
+
+def key_of(rule, edge):
+    a, b = (edge.p1.x, edge.p1.y), (edge.p2.x, edge.p2.y)
+    return (rule,) + min(a, b) + max(a, b)
+
+
+def markers_in(found, box):
+    return {key_of(rule, edge) for rule, edges in found for edge in edges.each() if edge.bbox().touches(box)}
+
+
+def holds(found, key):
+    """Whether a set of markers still holds the target marker or a part of it."""
+    rule, x0, y0, x1, y1 = key
+    for other in found:
+        if other[0] != rule:
+            continue
+        _, a0, b0, a1, b1 = other
+        if x0 == x1 == a0 == a1 and min(y1, b1) >= max(y0, b0):
+            return True
+        if y0 == y1 == b0 == b1 and min(x1, a1) >= max(x0, a0):
+            return True
+    return False
+
+
+class Grid:
+    """Boxes and their items in bins of 4 um."""
+
+    def __init__(self):
+        self.size = nm(4000)
+        self.bins = collections.defaultdict(list)
+
+    def add(self, box, item):
+        for i in range(box.left // self.size, box.right // self.size + 1):
+            for j in range(box.bottom // self.size, box.top // self.size + 1):
+                self.bins[(i, j)].append(item)
+
+    def query(self, box):
+        seen = set()
+        for i in range(box.left // self.size, box.right // self.size + 1):
+            for j in range(box.bottom // self.size, box.top // self.size + 1):
+                for item in self.bins.get((i, j), ()):
+                    if id(item) not in seen:
+                        seen.add(id(item))
+                        yield item
+
+
+def read_shapes(path, layer):
+    """Signal nets' boxes on one layer, in GDS units."""
+    nets = collections.defaultdict(list)
+    lines = 0
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split("\t")
+        if len(fields) != 7:
+            raise SystemExit(f"FAIL drc_patch: {path} line {number} is not understood: {text!r}")
+        lines += 1
+        net, kind, name = fields[:3]
+        if name != layer or kind not in ("wire", "patch", "via"):
+            continue
+        x0, y0, x1, y1 = (int(value) for value in fields[3:])
+        nets[net].append(db.Box(nm(x0), nm(y0), nm(x1), nm(y1)))
+    if not lines:
+        raise SystemExit(f"FAIL drc_patch: {path} holds no shape")
+    return nets
+
+
+def patch_layer(gds, shapes, layer):
+    started = time.time()
+    gds_layer, direction, targets = LAYERS[layer]
+    vertical = direction == "vertical"
+    layout = db.Layout()
+    layout.read(str(gds))
+    if abs(layout.dbu - GDS_UNIT_UM) > 1e-12:
+        raise SystemExit(f"FAIL drc_patch: {gds} has a unit of {layout.dbu} um, not {GDS_UNIT_UM}")
+    top = layout.top_cell()
+    region = db.Region()
+    for datatype in (0, PIN_DATATYPE):
+        index = layout.find_layer(gds_layer, datatype)
+        if index is not None:
+            region.insert(db.Region(top.begin_shapes_rec(index)))
+    region.merge()
+    if region.is_empty():
+        raise SystemExit(f"FAIL drc_patch: {gds} holds no {layer}")
+    nets = read_shapes(shapes, layer)
+
+    before = collections.Counter()
+    queue = []
+    for rule, edges in rules(region, vertical):
+        for edge in edges.each():
+            before[rule] += 1
+            if rule in targets:
+                queue.append((rule, edge))
+
+    polygons = Grid()
+    for polygon in region.each():
+        polygons.add(polygon.bbox(), polygon)
+    boxes = Grid()
+    for net, net_boxes in nets.items():
+        for box in net_boxes:
+            boxes.add(box, (net, box))
+
+    patches, left = [], []
+
+    def local(box, net=None):
+        near = db.Region(list(polygons.query(box)))
+        near.merge()
+        if net is None:
+            return near
+        own = db.Region([b for n, b in boxes.query(box) if n == net])
+        own.merge()
+        return near, own
+
+    for rule, edge in queue:
+        key = key_of(rule, edge)
+        spot = edge.bbox()
+        if not holds(markers_in(rules(local(spot.enlarged(nm(NEIGHBOURHOOD), nm(NEIGHBOURHOOD))), vertical),
+                                spot.enlarged(Q, Q)), key):
+            continue  # cleared by an earlier patch
+        owners = set()
+        for net, box in boxes.query(spot.enlarged(Q, Q)):
+            if spot.width() == 0 and spot.left in (box.left, box.right) and min(box.top, spot.top) > max(box.bottom, spot.bottom):
+                owners.add(net)
+            if spot.height() == 0 and spot.bottom in (box.bottom, box.top) and min(box.right, spot.right) > max(box.left, spot.left):
+                owners.add(net)
+        on_edge = bool(owners)
+        if not owners:
+            # The edge is a supply's or a pin's: the signal wires within the
+            # rule's reach (48 nm) are the ones that can move.
+            for net, box in boxes.query(spot.enlarged(nm(REACH), nm(REACH))):
+                if box.enlarged(nm(REACH), nm(REACH)).touches(spot):
+                    owners.add(net)
+        if not owners:
+            left.append((rule, spot, "no signal wire lies within reach of the edge"))
+            continue
+        best = None
+        for net in sorted(owners):
+            own_near = db.Region([b for n, b in boxes.query(spot.enlarged(nm(2000), nm(2000))) if n == net])
+            own_near.merge()
+            if on_edge:
+                pieces = [p.bbox() for p in own_near.each()
+                          if p.bbox().enlarged(1, 1).contains(edge.p1) or p.bbox().enlarged(1, 1).contains(edge.p2)][:1]
+            else:
+                pieces = [p.bbox() for p in own_near.each() if p.bbox().enlarged(nm(REACH), nm(REACH)).touches(spot)]
+            for piece, end in [(piece, end) for piece in pieces for end in ("low", "high")]:
+                for extension in EXTENSIONS:
+                    length = nm(extension)
+                    if vertical:
+                        patch = (db.Box(piece.left, piece.top, piece.right, piece.top + length) if end == "high"
+                                 else db.Box(piece.left, piece.bottom - length, piece.right, piece.bottom))
+                    else:
+                        patch = (db.Box(piece.right, piece.bottom, piece.right + length, piece.top) if end == "high"
+                                 else db.Box(piece.left - length, piece.bottom, piece.left, piece.top))
+                    # On the width of the own shape that the end belongs to.
+                    at_end = [p.bbox() for p in own_near.each() if p.bbox().touches(patch)]
+                    if not at_end:
+                        break
+                    if vertical:
+                        patch = db.Box(at_end[0].left, patch.bottom, at_end[0].right, patch.top)
+                    else:
+                        patch = db.Box(patch.left, at_end[0].bottom, patch.right, at_end[0].top)
+                    # The layout about the piece and the marker, which the
+                    # piece may lie some way from.
+                    reach = (patch + spot).enlarged(nm(NEIGHBOURHOOD), nm(NEIGHBOURHOOD))
+                    near, own = local(reach, net)
+                    others = near - own.sized(Q)
+                    if not (db.Region(patch).sized(Q) & others).is_empty():
+                        break  # it would touch another net; a longer piece too
+                    judged = (patch + spot).enlarged(nm(JUDGED), nm(JUDGED))
+                    found_before = markers_in(rules(near, vertical), judged)
+                    grown = near + db.Region(patch)
+                    grown.merge()
+                    found_after = markers_in(rules(grown, vertical), judged)
+                    if holds(found_after, key) or not found_after <= found_before:
+                        continue
+                    if best is None or extension < best[0]:
+                        best = (extension, net, patch)
+                    break
+        if best is None:
+            left.append((rule, spot, "no piece clears it without another marker or a short"))
+            continue
+        _, net, patch = best
+        patches.append((net, layer, patch))
+        polygons.add(patch, db.Polygon(patch))
+        boxes.add(patch, (net, patch))
+
+    after_region = region.dup()
+    for _, _, patch in patches:
+        after_region.insert(patch)
+    after_region.merge()
+    after = collections.Counter()
+    for rule, edges in rules(after_region, vertical):
+        after[rule] += edges.count()
+    return {
+        "layer": layer,
+        "patches": patches,
+        "left": left,
+        "before": before,
+        "after": after,
+        "seconds": time.time() - started,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--gds", required=True, type=pathlib.Path)
+    parser.add_argument("--shapes", required=True, type=pathlib.Path)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--report", required=True, type=pathlib.Path)
+    parser.add_argument("--layers", default="M5,M4")
+    arguments = parser.parse_args()
+    for path in (arguments.gds, arguments.shapes):
+        if not path.is_file():
+            raise SystemExit(f"FAIL drc_patch: no file {path}")
+    layers = arguments.layers.split(",")
+    for layer in layers:
+        if layer not in LAYERS:
+            raise SystemExit(f"FAIL drc_patch: no rules for layer {layer}")
+    with concurrent.futures.ProcessPoolExecutor(max_workers=len(layers)) as pool:
+        results = list(pool.map(patch_layer, [arguments.gds] * len(layers), [arguments.shapes] * len(layers), layers))
+
+    lines = [f"# generated by the final stage of make (scripts/drc_patch.py) from {arguments.gds.name}",
+             "# net\tlayer\tx0_nm\ty0_nm\tx1_nm\ty1_nm"]
+    report = ["Deck patches: markers of the deck's width and spacing lines, of the",
+              "technology's corner spacing (C) and of its end-of-line keep-out (K),",
+              "before and after the patches",
+              "", f"{'layer':6} {'rule':5} {'before':>7} {'after':>7}"]
+    for result in results:
+        for net, layer, box in result["patches"]:
+            lines.append(f"{net}\t{layer}\t{box.left // Q}\t{box.bottom // Q}\t{box.right // Q}\t{box.top // Q}")
+        for rule in sorted(set(result["before"]) | set(result["after"])):
+            report.append(f"{result['layer']:6} {rule:5} {result['before'][rule]:7d} {result['after'][rule]:7d}")
+    report.append("")
+    for result in results:
+        report.append(f"{result['layer']}: {len(result['patches'])} patches, {len(result['left'])} marker edges "
+                      f"without a patch of their own, {result['seconds']:.0f} s")
+        for rule, spot, reason in result["left"]:
+            box = spot.to_dtype(GDS_UNIT_UM)
+            report.append(f"  {result['layer']}.{rule} at ({box.left:.3f},{box.bottom:.3f};{box.right:.3f},{box.top:.3f}): {reason}")
+    arguments.out.write_text("\n".join(lines) + "\n")
+    arguments.report.write_text("\n".join(report) + "\n")
+    total = sum(len(result["patches"]) for result in results)
+    print(f"drc_patch: {total} patches; " + "; ".join(
+        f"{r['layer']} markers of the target rules {sum(r['before'][x] for x in LAYERS[r['layer']][2])} before, "
+        f"{sum(r['after'][x] for x in LAYERS[r['layer']][2])} after" for r in results))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
