@@ -121,6 +121,27 @@ drc_standin: $(PNR_DIR)/6_final.gds
 	$(call run_check,$(CHECKS_DIR)/drc_standin.rpt,$(call drc_standin_run,--gds $(PNR_DIR)/6_final.gds \
 	  --windows $(DRC_UNJUDGED) --stock-rules $(DRC_STOCK_RULES) --scratch $(DRC_SCRATCH)/standin))
 
+# ROUTING LAYERS OVER THE WHOLE DIE
+# The deck's rules of M4, M5 and their vias on the whole die at once, since
+# the deck patches of the final stage change only those layers. make
+# drc_layers_fill runs it on the filled layout before the patches, which
+# breaks M5.S.5, and must fail.
+drc_layers_run = python3 scripts/drc_layers.py --deck $(DRC_DECK) --stock-rules $(DRC_STOCK_RULES) --threads $(DRC_JOBS) $(1)
+
+.PHONY: drc_layers drc_layers_fill
+drc_layers: $(PNR_DIR)/6_final.gds
+	$(call run_check,$(CHECKS_DIR)/drc_layers.rpt,$(call drc_layers_run,--gds $(PNR_DIR)/6_final.gds \
+	  --scratch $(abspath $(DRC_SCRATCH))/layers))
+
+drc_layers_fill: $(PNR_DIR)/6_patches.tsv
+	@mkdir -p $(CHECKS_BAD_DIR)
+	@if $(call drc_layers_run,--gds $(PNR_DIR)/6_fill.gds --scratch $(abspath $(DRC_SCRATCH))/layers_fill) \
+	  > $(CHECKS_BAD_DIR)/drc_layers_fill.rpt 2>&1; then cat $(CHECKS_BAD_DIR)/drc_layers_fill.rpt; \
+	  echo "FAIL drc_layers_fill: the check passed the layout before its patches"; exit 1; fi
+	@cat $(CHECKS_BAD_DIR)/drc_layers_fill.rpt
+	@grep -q "M5.S.5 " $(CHECKS_BAD_DIR)/drc_layers_fill.rpt || { echo "FAIL drc_layers_fill: M5.S.5 not reported"; exit 1; }
+	@echo "drc_layers_fill: the check rejected the layout before its patches"
+
 # The stock design runs in a clean environment, since the settings that this
 # Makefile exports would reach its flow.
 $(DRC_STOCK_GDS):
