@@ -294,6 +294,62 @@ gave the same markers:
 Every marker, with its box, is in the stand-in's markers.tsv in the
 scratch folder (build/drc/standin).
 
+Release 1.0.2
+-------------
+
+Release 1.0.2 removes the markers above by the deck patches after fill
+(record "Deck patches of the routed layout"). The stand-in ran inside
+``make signoff`` on a clean clone of 604ac4a, on its build/pnr/6_final.gds
+(DEF e450c7dd...), with 12 jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - stock
+     - markers
+     - windows
+   * - GATE.S.1
+     - yes
+     - 11
+     - 1
+   * - LIG.S.4-5
+     - yes
+     - 194
+     - 15
+   * - M1.S.2
+     - yes
+     - 203
+     - 15
+   * - M4.S.5
+     - yes
+     - 64
+     - 22
+   * - V2.M3.AUX.2
+     - yes
+     - 442
+     - 8
+   * - V4.M5.AUX.2
+     - yes
+     - 9332
+     - 124
+   * - V5.M6.AUX.2
+     - yes
+     - 5278
+     - 124
+   * - V7.M8.AUX.2
+     - yes
+     - 36950
+     - 124
+
+.. code-block:: text
+
+   time: 1680 s wall, latch-up decks 11464 s, local decks 1651 s
+   pass drc_standin: 124 of 124 windows judged, 52474 markers of 8 rules, 0 outside the 14 stock rules
+
+M5.S.5, M4.S.3 and M4.S.4 are gone from the listed windows; every other
+rule has the count of release 1.0.1.
+
 Bad input
 ---------
 
