@@ -129,7 +129,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.stamp
 
 # FILL
 $(PNR_DIR)/6_fill.stamp: $(PNR_DIR)/5_route.odb FORCE
-	$(call stamp,$(LATE_LIBRARY) flow/dia/finish.tcl $< $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
+	$(call stamp,$(LATE_LIBRARY) flow/dia/finish.tcl flow/dia/deck_patches.tcl $< $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
 
 $(PNR_DIR)/6_fill.odb: $(PNR_DIR)/6_fill.stamp
 	$(call run_stage,6_fill,flow/dia/finish.tcl)
@@ -137,7 +137,8 @@ $(PNR_DIR)/6_fill.odb: $(PNR_DIR)/6_fill.stamp
 # DECK PATCHES
 # The filled layout is streamed, and scripts/drc_patch.py finds the metal
 # pieces that clear the deck's spacing rules which the router does not
-# follow (see the script). Both layers run side by side, in about 20
+# follow, and the supply via cuts to leave out where no piece can (see the
+# script). Both layers run side by side, in about 20
 # minutes. The stamp holds the filled DEF, not its GDS, whose header
 # carries the date.
 $(PNR_DIR)/6_patches.stamp: $(PNR_DIR)/6_fill.odb FORCE
@@ -153,7 +154,7 @@ $(PNR_DIR)/6_patches.tsv: $(PNR_DIR)/6_patches.stamp
 
 # FINAL
 $(PNR_DIR)/6_final.stamp: $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv FORCE
-	$(call stamp,$(LATE_LIBRARY) flow/dia/patch.tcl $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
+	$(call stamp,$(LATE_LIBRARY) flow/dia/patch.tcl flow/dia/deck_patches.tcl $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.stamp
 	$(call run_stage,6_final,flow/dia/patch.tcl)
@@ -266,7 +267,7 @@ bumps_check: $(PNR_DIR)/1_floorplan.odb
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_DIR := build/checks/own
-OWN_SCRIPTS := scan_sim power_sim bist_sim bist_faults check_clock check_figures check_floorplan check_latency check_views drc_standin
+OWN_SCRIPTS := scan_sim power_sim bist_sim bist_faults check_clock check_figures check_floorplan check_latency check_views drc_standin drc_layers
 
 .PHONY: signoff signoff_run own_scripts
 signoff:

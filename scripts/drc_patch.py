@@ -25,9 +25,21 @@ A marker that no piece clears is listed in the report and left; the deck
 checks judge the result. Pieces are taken one after another, each against
 the layout with the earlier ones in it.
 
-Output: one line a piece (net, layer, box in nanometres), applied to the
-database by the final stage; and a report of the markers before and after
-by rule.
+A marker of M4 that no piece clears, next to a supply's stacked-via pad
+of two cuts, is then cleared by trimming that pad: the cut nearest the
+marker is left out of each via of the stack at that spot, and their M4
+pads end at the kept cut with the via's own enclosure there, and keep
+their length (and the technology's minimum area) by reaching as far past
+the other end. The supply keeps the other cut. A trim is taken under the same conditions as a piece (the
+marker clears, no other marker within 300 nm); it only removes metal, so
+it cannot touch another net. Where a power-grid strap runs close beside
+the pin edge of a macro, or beside a signal via, a two-cut pad ends 36 nm
+from the signal metal, which no lengthened wire end can mend.
+
+Output: one line a piece (net, layer, box in nanometres) and one line a
+trim (net, "trim", the via's origin in nanometres, the side whose cut goes,
+the via's name), applied to the database by the final stage; and a report
+of the markers before and after by rule.
 """
 import argparse
 import collections
@@ -50,6 +62,11 @@ LAYERS = {
     "M4": (40, "horizontal", ("S.1", "S.2", "S.3", "S.4")),
 }
 PIN_DATATYPE = 251
+
+# Cut layers (GDS numbers) next to a routing layer, whose vias' pads a trim
+# may shorten: V3 and V4 about M4.
+TRIM_CUTS = {"M4": (35, 45)}
+VIA_CELL_PREFIX = "VIA_"
 
 # Extensions tried, in nanometres, shortest first.
 EXTENSIONS = list(range(1, 49)) + list(range(52, 204, 4))
@@ -141,8 +158,9 @@ class Grid:
                         yield item
 
 
-def read_shapes(path, layer):
-    """Signal nets' boxes on one layer, in GDS units."""
+def read_shapes(path, layer, kinds=("wire", "patch", "via")):
+    """Nets' boxes of the given kinds on one layer, in GDS units: signal
+    nets' by default, supply nets' via pads with kinds=("svia",)."""
     nets = collections.defaultdict(list)
     lines = 0
     for number, text in enumerate(path.read_text().splitlines(), 1):
@@ -153,13 +171,63 @@ def read_shapes(path, layer):
             raise SystemExit(f"FAIL drc_patch: {path} line {number} is not understood: {text!r}")
         lines += 1
         net, kind, name = fields[:3]
-        if name != layer or kind not in ("wire", "patch", "via"):
+        if name != layer or kind not in kinds:
             continue
         x0, y0, x1, y1 = (int(value) for value in fields[3:])
         nets[net].append(db.Box(nm(x0), nm(y0), nm(x1), nm(y1)))
     if not lines:
         raise SystemExit(f"FAIL drc_patch: {path} holds no shape")
     return nets
+
+
+def via_stack(layout, top, gds_layer, cut_layers, box):
+    """The vias placed in the top cell whose pad on the routing layer
+    overlaps the box and that have two cuts or more next to it: (name,
+    origin, pad, cuts), in GDS units."""
+    pad_index = layout.find_layer(gds_layer, 0)
+    cut_indexes = [index for index in (layout.find_layer(number, 0) for number in cut_layers) if index is not None]
+    found = []
+    for inst in top.each_overlapping_inst(box):
+        cell = inst.cell
+        if not cell.name.startswith(VIA_CELL_PREFIX) or inst.is_regular_array() or pad_index is None:
+            continue
+        trans = inst.trans
+        pads = [shape.bbox().transformed(trans) for shape in cell.shapes(pad_index).each()]
+        cuts = [shape.bbox().transformed(trans) for index in cut_indexes for shape in cell.shapes(index).each()]
+        if len(pads) != 1 or len(cuts) < 2 or not pads[0].overlaps(box):
+            continue
+        found.append((cell.name[len(VIA_CELL_PREFIX):], trans.disp, pads[0], cuts))
+    return found
+
+
+def trimmed_pad(pad, cuts, side):
+    """The pad without the cuts on one side of its centre: it ends at the
+    kept cuts with the enclosure that it had on that side, and keeps its
+    length (and so the technology's minimum area) by reaching as far past
+    its other end. None if every cut or none lies on that side."""
+    centre = pad.center()
+    if side in ("east", "west"):
+        gone = [cut for cut in cuts if (cut.center().x > centre.x) == (side == "east")]
+    else:
+        gone = [cut for cut in cuts if (cut.center().y > centre.y) == (side == "north")]
+    kept = [cut for cut in cuts if cut not in gone]
+    if not gone or not kept:
+        return None
+    if side == "east":
+        cut = pad.right - (max(c.right for c in kept) + pad.right - max(c.right for c in cuts))
+        return db.Box(pad.left - cut, pad.bottom, pad.right - cut, pad.top)
+    if side == "west":
+        cut = (min(c.left for c in kept) - (min(c.left for c in cuts) - pad.left)) - pad.left
+        return db.Box(pad.left + cut, pad.bottom, pad.right + cut, pad.top)
+    if side == "north":
+        cut = pad.top - (max(c.top for c in kept) + pad.top - max(c.top for c in cuts))
+        return db.Box(pad.left, pad.bottom - cut, pad.right, pad.top - cut)
+    cut = (min(c.bottom for c in kept) - (min(c.bottom for c in cuts) - pad.bottom)) - pad.bottom
+    return db.Box(pad.left, pad.bottom + cut, pad.right, pad.top + cut)
+
+
+def box_key(box):
+    return (box.left, box.bottom, box.right, box.top)
 
 
 def patch_layer(gds, shapes, layer):
@@ -285,12 +353,113 @@ def patch_layer(gds, shapes, layer):
     for _, _, patch in patches:
         after_region.insert(patch)
     after_region.merge()
+
+    # Supply via pads that no lengthened wire end can clear: trims.
+    patch_grid = Grid()
+    for _, _, patch in patches:
+        patch_grid.add(patch, patch)
+    trims = []
+    removed, added = set(), []
+    indexes = [index for index in (layout.find_layer(gds_layer, datatype) for datatype in (0, PIN_DATATYPE))
+               if index is not None]
+
+    def local_now(box, without=(), extra=()):
+        """The layer about the box from the GDS, with the patches, the trims
+        so far, the pads in 'without' left out and the boxes in 'extra'."""
+        gone = removed | set(without)
+        near = db.Region()
+        for index in indexes:
+            shapes_in = top.begin_shapes_rec_touching(index, box)
+            while not shapes_in.at_end():
+                shape = shapes_in.shape()
+                polygon = shape.polygon
+                if polygon is not None:
+                    polygon = polygon.transformed(shapes_in.trans())
+                    if not (box_key(polygon.bbox()) in gone and shape.cell.name.startswith(VIA_CELL_PREFIX)):
+                        near.insert(polygon)
+                shapes_in.next()
+        for patch in patch_grid.query(box):
+            if patch.touches(box):
+                near.insert(patch)
+        for pad in added + list(extra):
+            if pad.touches(box):
+                near.insert(pad)
+        near.merge()
+        return near
+
+    if layer in TRIM_CUTS:
+        supply_net = {}
+        supply = Grid()
+        for net, net_boxes in read_shapes(shapes, layer, ("svia",)).items():
+            for box in net_boxes:
+                supply_net[box_key(box)] = net
+                supply.add(box, (net, box))
+        remaining = [(rule, edge) for rule, edges in rules(after_region, vertical) if rule in targets
+                     for edge in edges.each()]
+        for rule, edge in remaining:
+            key = key_of(rule, edge)
+            spot = edge.bbox()
+            around = spot.enlarged(nm(NEIGHBOURHOOD), nm(NEIGHBOURHOOD))
+            if not holds(markers_in(rules(local_now(around), vertical), spot.enlarged(Q, Q)), key):
+                continue  # cleared by an earlier trim
+            best = None
+            for net, pad in sorted(supply.query(spot.enlarged(nm(REACH), nm(REACH))),
+                                   key=lambda item: (item[0], box_key(item[1]))):
+                if not pad.enlarged(nm(REACH), nm(REACH)).touches(spot) or box_key(pad) in removed:
+                    continue
+                if vertical:
+                    side = "north" if spot.center().y > pad.center().y else "south"
+                else:
+                    side = "east" if spot.center().x > pad.center().x else "west"
+                stack = [via for via in via_stack(layout, top, gds_layer, TRIM_CUTS[layer], pad)
+                         if supply_net.get(box_key(via[2])) == net and box_key(via[2]) not in removed]
+                new = [(name, origin, old, trimmed_pad(old, cuts, side)) for name, origin, old, cuts in stack]
+                if not new or any(pad_after is None for *_, pad_after in new):
+                    continue
+                olds = [box_key(old) for _, _, old, _ in new]
+                area = spot
+                for _, _, old, _ in new:
+                    area = area + old
+                reach = area.enlarged(nm(NEIGHBOURHOOD), nm(NEIGHBOURHOOD))
+                judged = area.enlarged(nm(JUDGED), nm(JUDGED))
+                found_before = markers_in(rules(local_now(reach), vertical), judged)
+                found_after = markers_in(rules(local_now(reach, olds, [p for *_, p in new]), vertical), judged)
+                if holds(found_after, key) or not found_after <= found_before:
+                    continue
+                best = (net, side, new)
+                break
+            if best is None:
+                continue
+            net, side, new = best
+            for name, origin, old, pad_after in new:
+                if origin.x % Q or origin.y % Q:
+                    raise SystemExit(f"FAIL drc_patch: via {name} of {net} lies off the nanometre grid at {origin}")
+                trims.append((net, name, origin.x // Q, origin.y // Q, side, old, pad_after))
+                removed.add(box_key(old))
+                added.append(pad_after)
+
+    if trims:
+        after_region -= db.Region([old for *_, old, _ in trims])
+        for *_, old, _ in trims:
+            after_region.insert(local_now(old))
+        after_region.merge()
     after = collections.Counter()
     for rule, edges in rules(after_region, vertical):
         after[rule] += edges.count()
+    # The markers of the target rules still in the layout.
+    left_keys = {key_of(rule, db.Edge(spot.left, spot.bottom, spot.right, spot.top)): reason
+                 for rule, spot, reason in left}
+    left = []
+    for rule, edges in rules(after_region, vertical):
+        if rule not in targets:
+            continue
+        for edge in edges.each():
+            reason = left_keys.get(key_of(rule, edge), "no piece nor trim clears it without another marker")
+            left.append((rule, edge.bbox(), reason))
     return {
         "layer": layer,
         "patches": patches,
+        "trims": trims,
         "left": left,
         "before": before,
         "after": after,
@@ -317,7 +486,8 @@ def main():
         results = list(pool.map(patch_layer, [arguments.gds] * len(layers), [arguments.shapes] * len(layers), layers))
 
     lines = [f"# generated by the final stage of make (scripts/drc_patch.py) from {arguments.gds.name}",
-             "# net\tlayer\tx0_nm\ty0_nm\tx1_nm\ty1_nm"]
+             "# pieces: net\tlayer\tx0_nm\ty0_nm\tx1_nm\ty1_nm",
+             "# trims:  net\ttrim\tvia_x_nm\tvia_y_nm\tside_whose_cut_goes\tvia"]
     report = ["Deck patches: markers of the deck's width and spacing lines, of the",
               "technology's corner spacing (C) and of its end-of-line keep-out (K),",
               "before and after the patches",
@@ -325,19 +495,27 @@ def main():
     for result in results:
         for net, layer, box in result["patches"]:
             lines.append(f"{net}\t{layer}\t{box.left // Q}\t{box.bottom // Q}\t{box.right // Q}\t{box.top // Q}")
+        for net, name, x, y, side, _, _ in result["trims"]:
+            lines.append(f"{net}\ttrim\t{x}\t{y}\t{side}\t{name}")
         for rule in sorted(set(result["before"]) | set(result["after"])):
             report.append(f"{result['layer']:6} {rule:5} {result['before'][rule]:7d} {result['after'][rule]:7d}")
     report.append("")
     for result in results:
-        report.append(f"{result['layer']}: {len(result['patches'])} patches, {len(result['left'])} marker edges "
-                      f"without a patch of their own, {result['seconds']:.0f} s")
+        report.append(f"{result['layer']}: {len(result['patches'])} patches, {len(result['trims'])} supply via pads "
+                      f"trimmed, {len(result['left'])} marker edges left, {result['seconds']:.0f} s")
+        for net, name, x, y, side, old, new in result["trims"]:
+            before, after = old.to_dtype(GDS_UNIT_UM), new.to_dtype(GDS_UNIT_UM)
+            report.append(f"  trim {net} {name} at ({x / 1000:.3f},{y / 1000:.3f}): {side} cut left out, pad "
+                          f"({before.left:.3f},{before.bottom:.3f};{before.right:.3f},{before.top:.3f}) to "
+                          f"({after.left:.3f},{after.bottom:.3f};{after.right:.3f},{after.top:.3f})")
         for rule, spot, reason in result["left"]:
             box = spot.to_dtype(GDS_UNIT_UM)
             report.append(f"  {result['layer']}.{rule} at ({box.left:.3f},{box.bottom:.3f};{box.right:.3f},{box.top:.3f}): {reason}")
     arguments.out.write_text("\n".join(lines) + "\n")
     arguments.report.write_text("\n".join(report) + "\n")
     total = sum(len(result["patches"]) for result in results)
-    print(f"drc_patch: {total} patches; " + "; ".join(
+    trimmed = sum(len(result["trims"]) for result in results)
+    print(f"drc_patch: {total} patches, {trimmed} via pads trimmed; " + "; ".join(
         f"{r['layer']} markers of the target rules {sum(r['before'][x] for x in LAYERS[r['layer']][2])} before, "
         f"{sum(r['after'][x] for x in LAYERS[r['layer']][2])} after" for r in results))
 

@@ -77,6 +77,9 @@ proc apply_deck_patches {path} {
       error "deck patches: line not understood: $line"
     }
     lassign $fields name layer_name x0 y0 x1 y1
+    if {$layer_name eq "trim"} {
+      continue
+    }
     set net [[block] findNet $name]
     set layer [$tech findLayer $layer_name]
     if {$net eq "NULL" || $layer eq "NULL" || [$net getWire] eq "NULL"} {
@@ -97,5 +100,133 @@ proc apply_deck_patches {path} {
     incr count
   }
   puts "deck patches: $count added from $path"
+  return $count
+}
+
+# Each trim takes one cut out of a supply's via of two cuts at the given
+# origin, on the side that scripts/drc_patch.py names, and ends the via's
+# pad on M4 at the kept cut with the enclosure that it had there; the pad
+# keeps its length by reaching as far past its other end. The
+# trimmed via is a copy of the block's via under a new name; the special
+# wire's box is replaced by one of the copy at the same origin.
+proc trimmed_via {via side trim_layer} {
+  set name "[$via getName]_[string toupper [string index $side 0]]X"
+  if {[set copy [[block] findVia $name]] ne "NULL"} {
+    return $copy
+  }
+  set cuts {}
+  set pad ""
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "CUT"} {
+      lappend cuts $box
+    } elseif {[$layer getName] eq $trim_layer} {
+      set pad $box
+    }
+  }
+  if {$pad eq "" || [llength $cuts] < 2} {
+    error "via trims: [$via getName] has no pad on $trim_layer or fewer than two cuts"
+  }
+  set pad_x [expr {([$pad xMin] + [$pad xMax]) / 2.0}]
+  set pad_y [expr {([$pad yMin] + [$pad yMax]) / 2.0}]
+  set kept {}
+  foreach cut $cuts {
+    set cut_x [expr {([$cut xMin] + [$cut xMax]) / 2.0}]
+    set cut_y [expr {([$cut yMin] + [$cut yMax]) / 2.0}]
+    switch $side {
+      east {set goes [expr {$cut_x > $pad_x}]}
+      west {set goes [expr {$cut_x < $pad_x}]}
+      north {set goes [expr {$cut_y > $pad_y}]}
+      south {set goes [expr {$cut_y < $pad_y}]}
+    }
+    if {!$goes} {
+      lappend kept $cut
+    }
+  }
+  if {[llength $kept] == 0 || [llength $kept] == [llength $cuts]} {
+    error "via trims: [$via getName] has no cut to leave out on its $side side"
+  }
+  lassign [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]] x0 y0 x1 y1
+  set cut_x0 [tcl::mathfunc::min {*}[lmap c $cuts {$c xMin}]]
+  set cut_y0 [tcl::mathfunc::min {*}[lmap c $cuts {$c yMin}]]
+  set cut_x1 [tcl::mathfunc::max {*}[lmap c $cuts {$c xMax}]]
+  set cut_y1 [tcl::mathfunc::max {*}[lmap c $cuts {$c yMax}]]
+  # The pad keeps its length, and so the technology's minimum area.
+  switch $side {
+    east {
+      set cut [expr {$x1 - ([tcl::mathfunc::max {*}[lmap c $kept {$c xMax}]] + $x1 - $cut_x1)}]
+      set x0 [expr {$x0 - $cut}]
+      set x1 [expr {$x1 - $cut}]
+    }
+    west {
+      set cut [expr {[tcl::mathfunc::min {*}[lmap c $kept {$c xMin}]] - ($cut_x0 - $x0) - $x0}]
+      set x0 [expr {$x0 + $cut}]
+      set x1 [expr {$x1 + $cut}]
+    }
+    north {
+      set cut [expr {$y1 - ([tcl::mathfunc::max {*}[lmap c $kept {$c yMax}]] + $y1 - $cut_y1)}]
+      set y0 [expr {$y0 - $cut}]
+      set y1 [expr {$y1 - $cut}]
+    }
+    south {
+      set cut [expr {[tcl::mathfunc::min {*}[lmap c $kept {$c yMin}]] - ($cut_y0 - $y0) - $y0}]
+      set y0 [expr {$y0 + $cut}]
+      set y1 [expr {$y1 + $cut}]
+    }
+  }
+  set copy [odb::dbVia_create [block] $name]
+  foreach box [$via getBoxes] {
+    if {$box eq $pad} {
+      odb::dbBox_create $copy [$box getTechLayer] $x0 $y0 $x1 $y1
+    } elseif {$box ni $cuts || $box in $kept} {
+      odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $copy
+}
+
+proc apply_via_trims {path {trim_layer M4}} {
+  require_file $path "deck patches"
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+  set count 0
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] name kind x y side via_name
+    if {$kind ne "trim"} {
+      continue
+    }
+    if {$side ni {east west north south}} {
+      error "via trims: line not understood: $line"
+    }
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      error "via trims: no supply net $name"
+    }
+    set found {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || [$via getName] ne $via_name} {
+          continue
+        }
+        if {[$box getViaXY] eq [list $x $y]} {
+          lappend found $swire $box $via
+        }
+      }
+    }
+    if {[llength $found] != 3} {
+      error "via trims: [expr {[llength $found] / 3}] vias $via_name of $name at ($x, $y), not one"
+    }
+    lassign $found swire box via
+    set copy [trimmed_via $via $side $trim_layer]
+    set shape [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $copy $x $y $shape
+    incr count
+  }
+  puts "via trims: $count supply vias trimmed from $path"
   return $count
 }

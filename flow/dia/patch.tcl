@@ -11,8 +11,10 @@ read_built_stage 6_fill
 # rules of the flow's DRC deck for the kit (M5.S.5, M4.S.2 to M4.S.4).
 # scripts/drc_patch.py lengthened the ends of signal wires along their own
 # tracks where the filled layout breaks them; the pieces join the nets'
-# wiring here.
+# wiring here. Where a supply's via pad of two cuts ends too close to
+# signal metal, the script named the cut that goes; those vias are trimmed.
 set patches [apply_deck_patches $build_dir/6_patches.tsv]
+set trims [apply_via_trims $build_dir/6_patches.tsv]
 
 # SUPPLIES
 set region_supplied [connect_supplies]
@@ -44,6 +46,7 @@ if {$fill_added eq ""} {
 set figures [dict merge [fill_figures [design_figures]] [timing_figures 6_final] [memory_figures]]
 dict set figures fill_added [lindex [split [lindex $fill_added 0] " "] end]
 dict set figures deck_patches $patches
+dict set figures via_trims $trims
 dict set figures antenna_violations $antennas
 dict set figures drc_markers $drc_markers
 dict set figures region_supplied $region_supplied
