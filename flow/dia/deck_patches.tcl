@@ -107,12 +107,13 @@ proc apply_deck_patches {path} {
 # origin, on the side that scripts/drc_patch.py names, and ends the via's
 # pad on M4 at the kept cut with the enclosure that it had there; the pad
 # keeps its length by reaching as far past its other end. The
-# trimmed via is a copy of the block's via under a new name; the special
-# wire's box is replaced by one of the copy at the same origin.
+# trimmed via is a copy of the block's via under a new name, with its
+# origin at the kept cut; the special wire's box is replaced by one of the
+# copy there, so that every shape stays where the script judged it.
 proc trimmed_via {via side trim_layer} {
   set name "[$via getName]_[string toupper [string index $side 0]]X"
-  if {[set copy [[block] findVia $name]] ne "NULL"} {
-    return $copy
+  if {[info exists ::via_trim_copies] && [dict exists $::via_trim_copies $name]} {
+    return [dict get $::via_trim_copies $name]
   }
   set cuts {}
   set pad ""
@@ -174,15 +175,25 @@ proc trimmed_via {via side trim_layer} {
       set y1 [expr {$y1 + $cut}]
     }
   }
+  # The copy's origin is the centre of its kept cuts, so that the via's
+  # point lies inside each of its pads: the power grid analysis joins a
+  # via to the shapes that hold its point.
+  set dx [expr {([tcl::mathfunc::min {*}[lmap c $kept {$c xMin}]] + [tcl::mathfunc::max {*}[lmap c $kept {$c xMax}]]) / 2}]
+  set dy [expr {([tcl::mathfunc::min {*}[lmap c $kept {$c yMin}]] + [tcl::mathfunc::max {*}[lmap c $kept {$c yMax}]]) / 2}]
+  if {[[block] findVia $name] ne "NULL"} {
+    error "via trims: the block already has a via $name"
+  }
   set copy [odb::dbVia_create [block] $name]
   foreach box [$via getBoxes] {
     if {$box eq $pad} {
-      odb::dbBox_create $copy [$box getTechLayer] $x0 $y0 $x1 $y1
+      odb::dbBox_create $copy [$box getTechLayer] [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 - $dx}] [expr {$y1 - $dy}]
     } elseif {$box ni $cuts || $box in $kept} {
-      odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      odb::dbBox_create $copy [$box getTechLayer] [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+        [expr {[$box xMax] - $dx}] [expr {[$box yMax] - $dy}]
     }
   }
-  return $copy
+  dict set ::via_trim_copies $name [list $copy $dx $dy]
+  return [list $copy $dx $dy]
 }
 
 proc apply_via_trims {path {trim_layer M4}} {
@@ -221,10 +232,10 @@ proc apply_via_trims {path {trim_layer M4}} {
       error "via trims: [expr {[llength $found] / 3}] vias $via_name of $name at ($x, $y), not one"
     }
     lassign $found swire box via
-    set copy [trimmed_via $via $side $trim_layer]
+    lassign [trimmed_via $via $side $trim_layer] copy dx dy
     set shape [$box getWireShapeType]
     odb::dbSBox_destroy $box
-    odb::dbSBox_create $swire $copy $x $y $shape
+    odb::dbSBox_create $swire $copy [expr {$x + $dx}] [expr {$y + $dy}] $shape
     incr count
   }
   puts "via trims: $count supply vias trimmed from $path"
