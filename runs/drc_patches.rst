@@ -44,7 +44,7 @@ the layout before any patch:
      - as M4.S.3
    * - M4.S.2
      - 68
-     - all in column 22: a signal via pad 36 nm from a grid via pad
+     - all along x 218.5 um: an SRAM pin 36 nm from a grid via pad
 
 The flow's stock design, gcd, routes too little on M5 to show M5.S.5, and
 breaks none of the three M4 rules, so none of the four is a stock rule
@@ -146,26 +146,84 @@ No other of the 28 rules has a marker before or after.
    FAIL drc_layers: 56746 markers of 28 rules, 138 outside the stock rules, 104 s;
    M4.S.2 68; M4.S.3 69; M4.S.4 1
 
-What is left
-------------
+Supply via trims
+----------------
 
-``make drc_layers`` fails on the patched layout, and this stays open:
+The 138 markers that the patches left (``make drc_layers`` at e91e15f)
+were all between a power-grid via pad of two cuts and signal metal, and
+no lengthened wire end could clear them:
 
-* 68 M4.S.2 and 68 M4.S.3 markers at 34 places in column 22 (x 218.5 um,
-  lines 9 to 17). There the power grid's stacked vias under the ``VSS``
-  strap at x 218.40 to 218.52 um, which runs from y 83 to 175 um, put
-  their M4 pads 12 nm off the signal tracks, and a signal
-  wire ends at a via pad 36 nm east of each. Neither end can lengthen
-  without touching the other net, and the signal's via cannot move without
-  routing the net again.
-* one M4.S.3 and M4.S.4 pair at (261.904, 52.656), where the only
-  lengthening that clears it breaks the end-of-line keep-out.
+* 68 M4.S.2 and 68 M4.S.3 markers at 34 places along x 218.5 um, from y
+  90.8 to 173.7 um. The tag SRAM of bank 3 is placed mirrored at x 201.852
+  um, so its M4 pins lie at its east edge, x 218.548 to 218.572 um. The
+  macro grid's ``VSS`` strap over it runs at x 218.40 to 218.52 um, and its
+  V4 vias of two cuts onto the macro's ground pins have M4 pads that end
+  at x 218.512 um, 36 nm from the pins and the wires that leave them, on
+  rows 12 nm apart in y. An earlier reading of these markers (release
+  1.0.2's records) took the pins for signal via pads.
+* one M4.S.3 and M4.S.4 pair at (261.904, 52.656), where the core grid's
+  V3/V4 stack of two cuts on a ``VDD`` rail ends 21 nm in x from a signal
+  via pad on the next track.
 
-All of these lie in windows that sign-off's draws judged; sign-off
-reported no marker of M4.S.2 there, and counts M4.S.3 and M4.S.4 among
-the rules that stock blocks break. None lies in the 124 windows of the
-stand-in. Clearing them needs those nets routed again with the grid's via
-pads kept 40 nm clear, which is not done.
+A trim step in scripts/drc_patch.py runs after the patches on M4: for each
+marker still left, it takes the supply via pads within 48 nm, leaves out
+the cut of each via in the stack that lies on the marker's side, ends the
+pad on M4 at the kept cut with the via's own enclosure there (11 nm), and
+lets the pad reach as far past its other end so that it keeps its length
+and the technology LEF's minimum area of M4 (0.002 um2). A first version
+that only shortened the pads cleared every deck marker but left the
+router's check with one minimum-area marker, on the stack at (261.852,
+52.650), which has no other M4 there; the ones over the SRAM lie on its
+ground pins in the router's view. A trim is taken when the marker clears
+and no other marker of the layer's width and spacing lines, the corner
+spacing or the end-of-line keep-out appears within 300 nm. The final
+stage (flow/dia/patch.tcl) replaces each via by a copy of the block's
+via without that cut (``VIA45_1_2_58_58_EX``, ``VIA34_1_2_58_52_EX``),
+drawn about the kept cut and placed there, so that every shape stays where
+the script judged it.
+
+The first version of the final stage (commit 7eee195) placed the copy at
+the old via's origin. The clean sign-off run of ed81312 then failed its
+grid check, and its IR check with it:
+
+.. code-block:: text
+
+   FAIL  grid         8 of 9 items passed, 236 s
+           fail connected/VDD: 1 pins and shapes are cut off: M4 (261.742um, 52.638um) - (261.846um, 52.662um)
+   ERROR ir           2 of 3 items passed, 864 s
+           error drop/VDD: VDD is not in one piece; see the check grid
+   SIGNOFF FAIL dia (not signed off): 28 passed; failed: grid, ir; not applicable: frozen, antenna, levels, faults
+
+The power grid analysis joins a via to the shapes that hold the via's
+point, and the old origin lay 6 nm outside the shortened pads of the
+``VDD`` stack. The 34 ``VSS`` trims passed, since their point fell on the
+SRAM's ground pin. Commit 8e6cad4 moves the origin to the kept cut; on
+the development build ``signoff run signoff/dia.toml --only grid,ir``
+then passed (drop 1.5907% on ``VDD``, 1.4551% on ``VDD_DIR``, 1.4464% on
+``VSS``). ``check_power_grid`` on the final database of the layout
+flow, run by hand, had passed both versions.
+
+``make final gds`` and ``make drc_layers`` at commit 8e6cad4, on the
+development build:
+
+.. code-block:: text
+
+   drc_patch: 692 patches, 36 via pads trimmed; M5 markers of the target rules 1268 before, 0 after;
+   M4 markers of the target rules 284 before, 0 after
+   REPORT 6_final ... setup_wns_ps 91.8 ... hold_wns_ps 10.9 ... deck_patches 692 via_trims 36
+   antenna_violations 0 drc_markers 0 ...
+   pass drc_layers: 56573 markers of 28 rules, 0 outside the stock rules, 103 s
+
+The 36 trims are 34 V4 vias of the SRAM's ground connection, each left
+with one cut of two, and one V3 and one V4 via of the ``VDD`` stack. The
+692 patches are those of release 1.0.2, the netlist is unchanged, and the
+hand-off LEF and six Liberty models that ``make handoff`` rebuilt equal
+the committed ones byte for byte. The stock rule V4.M5.AUX.2 counts 35
+markers fewer, one a cut left out. The DEF becomes c07502cd...5f26.
+
+Each ground pin of the SRAM meets four straps of the macro grid (x 202.26,
+207.66, 213.06 and 218.46 um at y 173.712 um in the DEF), with a via of two
+cuts at each; the 34 trimmed pins keep 7 of their 8 cuts.
 
 The finder's reading of the deck lines is its own (scripts/drc_patch.py),
 held to the installed deck only through ``make drc_layers`` and the

@@ -350,6 +350,20 @@ Release 1.0.2 removes the markers above by the deck patches after fill
 M5.S.5, M4.S.3 and M4.S.4 are gone from the listed windows; every other
 rule has the count of release 1.0.1.
 
+Release 1.0.3
+-------------
+
+Release 1.0.3 adds the via trims (record "Deck patches of the routed
+layout", section Supply via trims), none of which lies in the 124
+windows. The stand-in ran inside ``make signoff`` on a clean clone of
+8e6cad4 (DEF c07502cd...), with 12 jobs, and found the same markers by
+rule and window as on release 1.0.2:
+
+.. code-block:: text
+
+   time: 1414 s wall, latch-up decks 9966 s, local decks 1343 s
+   pass drc_standin: 124 of 124 windows judged, 52474 markers of 8 rules, 0 outside the 14 stock rules
+
 Bad input
 ---------
 
