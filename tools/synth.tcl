@@ -53,8 +53,9 @@ flow_source $platform/setRC.tcl
 # the same drive. DFFHQx4, the falling-edge flops and the latches have no
 # such twin. DFFASRHQNx1 stays free for the reset synchronizers, the only
 # flops with an asynchronous clear. The thin xp cells are kept out as in the
-# platform, to ease pin access.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDF*}
+# platform, to ease pin access. The integrated clock gates stay free: the
+# clock gating below names its cell.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF*}
 
 # DESIGN
 set read_options {}
@@ -97,8 +98,28 @@ foreach cell [get_cells *] {
 }
 set_dont_touch $placed
 
+# CLOCK GATING
+# Register enables become integrated clock gates in place of hold
+# multiplexers. A gate costs about three multiplexers of area, so sets of
+# fewer than four bits keep their multiplexers. Up to 32 bits share a gate,
+# about one leaf of the clock tree: a bank queue entry of 63 bits then takes
+# two gates, where the cell's own drive would have split it into eleven.
+# The gate's test enable is tied low here and joined to scan_en by the scan
+# stage of the layout.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_bits 4
+set clock_gate_max_bits 32
+
+# No gate for the synchronizers, whose first stage must see every edge,
+# nor for the power sequencer, which drives the clamps, the region's clock
+# enable and reset, and must run through every power state.
+set ungated {u_sleep_sync u_apb/u_ack_sync u_apb/u_req_sync u_pwr_seq}
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits \
+  -except $ungated
+
 # SYNTHESIS
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # REPORTS
 write_netlist -flat -paths $out/$top.synth.v

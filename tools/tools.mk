@@ -51,7 +51,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 # EQ_NETLIST to its global-placement netlist once the chains are stitched,
 # since an SI pin without a driver is refused.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_HINTS ?= $(SYNTH_DIR)/hints
 EQ_WORK := $(shell readlink -f build)/eqcheck
 empty :=
 space := $(empty) $(empty)
@@ -71,7 +71,7 @@ eqcheck: $(EQ_NETLIST) tools/eqcheck/dia.yaml tools/eqcheck/drop_port.tcl
 	  --remove-port scan_out --findings $(EQ_WORK)/in/ref.findings -o $(EQ_WORK)/in/ref.v \
 	  $(RTL_FILES) > $(EQ_WORK)/ref.log 2>&1 || { tail -20 $(EQ_WORK)/ref.log; exit 1; }
 	$(TCLSH) tools/eqcheck/drop_port.tcl scan_out $(EQ_NETLIST) $(EQ_WORK)/in/net.v
-	cp -r $(EQ_HINTS) $(EQ_WORK)/in/stages
+	cp -r $(EQ_HINTS) $(EQ_WORK)/in/hints
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/dia.yaml > $(EQ_WORK)/job.yaml
 	cd $(EQ_WORK) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log; exit $$status
