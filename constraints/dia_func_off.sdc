@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 # closed clamp.
 set_case_analysis 1 [get_pins u_pwr_seq.clamp_open_q*/QN]
 
+set crossing_ends clocks
 source [file join [file dirname [info script]] dia_ports.sdc]
 
 # TEST PORTS

@@ -12,6 +12,7 @@ set_case_analysis 0 [get_ports test_mode]
 # so its QN pin holds the inverse of the enable and 0 there is an open clamp.
 set_case_analysis 0 [get_pins u_pwr_seq.clamp_open_q*/QN]
 
+set crossing_ends clocks
 source [file join [file dirname [info script]] dia_ports.sdc]
 
 # TEST PORTS

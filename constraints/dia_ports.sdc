@@ -56,10 +56,19 @@ set_false_path -hold -to [get_ports pm_sleep_ack]
 # CLOCK CROSSINGS
 # clk and apb_pclk are asynchronous. Requests and acknowledges cross through
 # synchronizers, and the data that they qualify is held until it is taken,
-# so each crossing is bounded to one clk period and has no hold check. The
-# ends are registers of the capturing domain, so that scan ports, which shift
-# times against clk, keep their own checks.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_pclk] -to [all_registers -clock clk]
-set_false_path -hold -from [get_clocks apb_pclk] -to [all_registers -clock clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks apb_pclk]
-set_false_path -hold -from [all_registers -clock clk] -to [get_clocks apb_pclk]
+# so each crossing is bounded to one clk period and has no hold check.
+# In shift the scan ports are timed against clk while chains of apb_pclk
+# begin and end at them, so there the clk ends are registers and the scan
+# ports keep their own checks. In the functional modes the ends are the
+# clocks: that bounds the same paths, and leaves the paths within clk free
+# of exceptions, which synthesis needs before it turns an enable into a
+# clock gate.
+if {$crossing_ends eq "registers"} {
+    set clk_ends [all_registers -clock clk]
+} else {
+    set clk_ends [get_clocks clk]
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_pclk] -to $clk_ends
+set_false_path -hold -from [get_clocks apb_pclk] -to $clk_ends
+set_max_delay $crossing_bound -ignore_clock_latency -from $clk_ends -to [get_clocks apb_pclk]
+set_false_path -hold -from $clk_ends -to [get_clocks apb_pclk]

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] dia_clocks.sdc]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+set crossing_ends registers
 source [file join [file dirname [info script]] dia_ports.sdc]
 
 # TEST PORTS
