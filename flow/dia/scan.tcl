@@ -353,6 +353,28 @@ proc buffer_scan_enable {loads prefix region} {
   return $index
 }
 
+# CLOCK GATES
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift every flop behind them must be clocked, so their test enables join
+# scan_en. The region's own gate keeps its test enable on test_mode.
+proc tied_clock_gates {} {
+  set gates {}
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+      error "scan: clock gate [$inst getName] has no test enable"
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 # The procedures above serve the floorplan too. The stitch runs only as its
 # own stage.
 if {[env_or PNR_STEP ""] ne "stitch"} {
@@ -459,6 +481,28 @@ foreach row [lsort -integer -index 0 $summary] {
 }
 close $table
 
+# Gate test enables are taken in the same location order as a chain, so
+# that each buffer of the enable tree serves gates that lie together.
+set scan_enable_net [port_net $scan_enable_port]
+set gate_points [dict create]
+foreach gate [tied_clock_gates] {
+  set domain [expr {[in_region $gate] ? "region" : "always_on"}]
+  lassign [instance_center $gate] x y
+  dict lappend gate_points $domain [list $gate $x $y]
+}
+set gate_count 0
+dict for {domain points} $gate_points {
+  foreach point [chain_order $points] {
+    set pin [[lindex $point 0] findITerm SE]
+    set tie [[net_driver [$pin getNet]] getInst]
+    $pin connect $scan_enable_net
+    remove_if_unloaded $tie
+    dict lappend enable_loads $domain $pin
+    incr gate_count
+  }
+}
+puts "scan: $gate_count clock gates take their test enable from $scan_enable_port"
+
 # SCAN ENABLE
 set enable_buffers 0
 dict for {domain loads} $enable_loads {
@@ -476,4 +520,5 @@ set figures [design_figures]
 dict set figures scan_chains [llength $summary]
 dict set figures scan_longest [tcl::mathfunc::max {*}[lmap row $summary {lindex $row 3}]]
 dict set figures scan_enable_buffers $enable_buffers
+dict set figures scan_clock_gates $gate_count
 write_stage_report 2_stitch $figures

@@ -109,7 +109,7 @@ set macro_power_mw {fakeram_256x128 4.0 fakeregfile_128x64 2.5}
 
 # SCAN
 set scan_chain_count 28
-set scan_region_chains 6
+set scan_region_chains 4
 set scan_max_length 700
 set scan_enable_port scan_en
 set scan_fanout 24
