@@ -78,7 +78,7 @@ stitch: $(PNR_DIR)/2_stitch.odb
 place: $(PNR_DIR)/3_detail_place.odb
 
 # CHECKS
-.PHONY: ir_early check_floorplan check_floorplan_bad
+.PHONY: ir_early check_floorplan check_floorplan_bad check_clock_gates_bad
 ir_early: $(PNR_DIR)/1_floorplan.odb
 	$(ROUTER_RUN) scripts/check_ir_early.tcl > $(PNR_DIR)/ir_early.log 2>&1 || { tail -8 $(PNR_DIR)/ir_early.log; exit 1; }
 	@cat $(PNR_DIR)/ir_early.rpt
@@ -86,9 +86,9 @@ ir_early: $(PNR_DIR)/1_floorplan.odb
 check_floorplan: $(PNR_DIR)/3_detail_place.odb
 	$(OPENROAD) -exit scripts/check_floorplan.tcl
 
-# The checker must reject a layout whose pins sit on the wrong edge, and one
-# that it cannot read.
-check_floorplan_bad:
+# The checker must reject a layout whose pins sit on the wrong edge, one that
+# it cannot read, and the clock-gate faults below.
+check_floorplan_bad: check_clock_gates_bad
 	@mkdir -p $(PNR_DIR)
 	@if CHECK_DEF=tests/cases/pins_wrong_side.def CHECK_ONLY=pins $(OPENROAD) -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
 	  cat $(PNR_DIR)/check_floorplan_bad.log; echo "the floorplan check passed a pin on the wrong edge"; exit 1; fi
@@ -97,6 +97,32 @@ check_floorplan_bad:
 	  cat $(PNR_DIR)/check_floorplan_missing.log; echo "the floorplan check passed without its layout"; exit 1; fi
 	@grep -h "^FAIL" $(PNR_DIR)/check_floorplan_missing.log
 	@echo "the floorplan check rejected both bad inputs"
+
+# CLOCK GATE FAULTS
+# Copies of the placed layout, each damaged by its script under tests/cases:
+# an always-on gate enabled straight from a region flop, and a region gate
+# moved out of the fence. The clock-gate item alone must reject each for its
+# fault.
+CLOCK_GATES_BAD_DIR := build/checks_gates
+
+define clock_gates_rejects
+	@rm -rf $(CLOCK_GATES_BAD_DIR)/$(1)
+	@mkdir -p $(CLOCK_GATES_BAD_DIR)/$(1)
+	@CLOCK_GATES_SOURCE=$(PNR_DIR)/3_detail_place.def CLOCK_GATES_COPY=$(CLOCK_GATES_BAD_DIR)/$(1)/3_detail_place.def \
+	  $(OPENROAD) -exit tests/cases/clock_gates_$(1).tcl > $(CLOCK_GATES_BAD_DIR)/$(1)/copy.log 2>&1 || \
+	  { tail -8 $(CLOCK_GATES_BAD_DIR)/$(1)/copy.log; exit 1; }
+	@grep -h "^damaged:" $(CLOCK_GATES_BAD_DIR)/$(1)/copy.log
+	@if CHECK_DEF=$(CLOCK_GATES_BAD_DIR)/$(1)/3_detail_place.def CHECK_ONLY=clock_gates $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	  > $(CLOCK_GATES_BAD_DIR)/$(1)/check.log 2>&1; then \
+	  cat $(CLOCK_GATES_BAD_DIR)/$(1)/check.log; echo "the clock-gate check passed $(1)"; exit 1; fi
+	@grep -h "^FAIL clock_gates: $(2)" $(CLOCK_GATES_BAD_DIR)/$(1)/check.log || \
+	  { tail -8 $(CLOCK_GATES_BAD_DIR)/$(1)/check.log; echo "the clock-gate check did not reject $(1) for its fault"; exit 1; }
+endef
+
+check_clock_gates_bad: $(PNR_DIR)/3_detail_place.odb
+	$(call clock_gates_rejects,enable,ENA of the always-on gate .* depends on the region cell)
+	$(call clock_gates_rejects,moved,u_dir\..* stands outside the fence and is supplied by VDD_DIR)
+	@echo "the clock-gate check rejected both damaged layouts"
 
 # PICTURE AND REPORT
 OPENROAD ?= openroad

@@ -75,6 +75,27 @@ scan_sim_bad: $(VT_MODELS)
 	@grep -q "^chain *$(SCAN_BAD_CHAIN) .*FAIL$$" $(GLS_RUN_DIR)/scan_bad/sim.log || { echo "the broken chain $(SCAN_BAD_CHAIN) was not the one reported"; exit 1; }
 	@echo "the scan simulation rejected the broken chain $(SCAN_BAD_CHAIN)"
 
+# The bench must also fail on a copy in which one clock gate that synthesis
+# inferred takes its test enable from a constant 0, and name exactly the
+# chains that hold the flops behind that gate. A dollar sign in the gate's
+# name is written twice here and on the command line.
+SCAN_BAD_GATE ?= u_tracker.clockgate$$_12
+
+.PHONY: scan_sim_gate_bad
+scan_sim_gate_bad: $(VT_MODELS)
+	$(call require_inputs,$(NETLIST) $(SCAN_SUMMARY) $(SCAN_CHAINS))
+	@mkdir -p $(GLS_RUN_DIR)
+	python3 tb/netlist_tables.py tie-gate-test-enable --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
+	  --instance '$(SCAN_BAD_GATE)' --output $(GLS_RUN_DIR)/tied_gate.v --chain-list $(GLS_RUN_DIR)/tied_gate.chains \
+	  $(CELL_MODELS)
+	$(call run_bench,$(GLS_RUN_DIR)/scan_gate_bad,dia_scan_tb,$(GLS_RUN_DIR)/tied_gate.v tb/dia_scan_tb.sv,+summary=$(abspath $(SCAN_SUMMARY)) +chains=$(abspath $(SCAN_CHAINS)) +seed=$(GLS_SEED),$(GLS_RUN_DIR)/scan_gate_bad)
+	@if test "$$(cat $(GLS_RUN_DIR)/scan_gate_bad/status)" = 0; then echo "the scan simulation passed a clock gate with its test enable tied low"; exit 1; fi
+	@expected=$$(sort -n $(GLS_RUN_DIR)/tied_gate.chains | tr '\n' ' '); \
+	  failed=$$(sed -n 's/^chain *\([0-9]*\) .*FAIL$$/\1/p' $(GLS_RUN_DIR)/scan_gate_bad/sim.log | sort -n | tr '\n' ' '); \
+	  test -n "$$expected" && test "$$failed" = "$$expected" || \
+	  { echo "the failed chains ($$failed) are not the chains of the gate's flops ($$expected)"; exit 1; }; \
+	  echo 'the scan simulation rejected the tied test enable of $(SCAN_BAD_GATE) on chain(s)' $$expected
+
 # REGION TABLES
 # The region is every instance on the switched supply in the DEF. The tables
 # name its driven nets, its flops and macros, and every always-on flop.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow dia setup.tcl]
+source [file join [file dirname [info script]] .. flow dia post_place.tcl]
 
 # TARGETS
 # These are the specification's figures, kept here apart from the flow's
@@ -23,7 +24,7 @@ set utilization_above 0.015
 set aspect_tolerance 0.005
 set clock_pin_offset 0.05 ;# of the die width, from the middle of the south edge
 
-set checks [split [env_or CHECK_ONLY "outline,utilization,settings,halos,pins,macros,fence,supply,chains,layers"] ,]
+set checks [split [env_or CHECK_ONLY "outline,utilization,settings,halos,pins,macros,fence,supply,chains,clock_gates,layers"] ,]
 set failures 0
 proc fail {check message} {
   puts "FAIL $check: $message"
@@ -266,7 +267,7 @@ if {[wanted macros]} {
 }
 
 # FENCE
-if {[wanted fence] || [wanted supply]} {
+if {[wanted fence] || [wanted supply] || [wanted clock_gates]} {
   set region [$block findRegion $region_name]
   if {$region eq "NULL" || [$block findGroup $region_name] eq "NULL"} {
     fail fence "no region and group $region_name"
@@ -520,6 +521,162 @@ if {[wanted chains]} {
   }
   if {$wrong + $unchained == 0} {
     pass chains "$chains chains ($region_chains in the region) of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, each on one side and one clock"
+  }
+}
+
+# CLOCK GATES
+proc region_side {inst} {
+  if {[is_macro $inst]} {
+    return [string match $::region_instance_pattern [$inst getName]]
+  }
+  return [in_region $inst]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_clamp {inst} {
+  return [expr {[string match u_clamp.* [$inst getName]] && [regexp {^(AND2|OR2)} [[$inst getMaster] getName]]}]
+}
+
+proc gate_fault {message} {
+  if {$::wrong < 5} {
+    fail clock_gates $message
+  }
+  incr ::wrong
+}
+
+# Cells clocked by a gate, through the buffers of the tree and through the
+# gates that it clocks in turn, which are listed too.
+proc gated_cells {gate} {
+  set cells {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+        continue
+      }
+      lappend cells $inst
+      if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# The first region cell in the fan-in of a net, or the undriven net, found
+# back through combinational cells. Registers, ports, tie cells and clamps
+# end the search. Results are kept by net, since the enables share logic.
+set enable_sources [dict create]
+proc region_source {net} {
+  set name [$net getName]
+  if {[dict exists $::enable_sources $name]} {
+    return [dict get $::enable_sources $name]
+  }
+  dict set ::enable_sources $name ""
+  set source ""
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    if {[llength [$net getBTerms]] == 0} {
+      set source "undriven net $name"
+    }
+  } else {
+    set inst [$driver getInst]
+    if {[region_side $inst]} {
+      set source "region cell [$inst getName]"
+    } elseif {![is_clamp $inst] && ![is_sequential $inst] && ![is_macro $inst] && ![string match TIE* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set source [region_source [$iterm getNet]]
+          if {$source ne ""} {
+            break
+          }
+        }
+      }
+    }
+  }
+  dict set ::enable_sources $name $source
+  return $source
+}
+
+if {[wanted clock_gates] && ![info exists box]} {
+  fail clock_gates "no fence to place the gates against"
+} elseif {[wanted clock_gates]} {
+  set wrong 0
+  set region_gates 0
+  set always_on_gates 0
+  set region_gate_seen 0
+  foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} {
+      continue
+    }
+    set name [$gate getName]
+    lassign [instance_center $gate] x y
+    set inside [inside_box $x $y $box]
+    set supply [$gate findITerm $power_net]
+    set supply [expr {$supply eq "NULL" || [$supply getNet] eq "NULL" ? "nothing" : [[$supply getNet] getName]}]
+    set expected_supply [expr {$inside ? $region_power_net : $power_net}]
+    set side [expr {$inside ? "inside" : "outside"}]
+    if {$supply ne $expected_supply} {
+      gate_fault "$name stands $side the fence and is supplied by $supply, not $expected_supply"
+    }
+
+    # The region's own gate stands outside the fence and clocks the region.
+    set clocks_region $inside
+    if {$name eq $region_clock_gate} {
+      set region_gate_seen 1
+      set clocks_region 1
+      if {$inside} {
+        gate_fault "$name, the region's clock gate, stands inside the fence"
+      }
+    }
+    set cells [gated_cells $gate]
+    if {[llength $cells] == 0} {
+      gate_fault "$name clocks nothing"
+    }
+    foreach cell $cells {
+      if {[region_side $cell] != $clocks_region} {
+        gate_fault "$name stands $side the fence and clocks [expr {$clocks_region ? "the always-on" : "the region"}] cell [$cell getName]"
+        break
+      }
+    }
+
+    if {$inside} {
+      incr region_gates
+      continue
+    }
+    incr always_on_gates
+    set enable [[$gate findITerm ENA] getNet]
+    if {$enable eq "NULL"} {
+      gate_fault "ENA of the always-on gate $name is unconnected"
+    } elseif {[set source [region_source $enable]] ne ""} {
+      gate_fault "ENA of the always-on gate $name depends on the $source, not through a clamp"
+    }
+  }
+  if {!$region_gate_seen} {
+    gate_fault "no region clock gate $region_clock_gate"
+  }
+  if {$wrong == 0} {
+    pass clock_gates "$region_gates gates in the region on $region_power_net and $always_on_gates always-on on $power_net, each clocking its own side, and no always-on enable reaches a region cell but through a clamp"
+  } else {
+    puts "  $wrong clock gate faults"
   }
 }
 

@@ -276,6 +276,133 @@ def write_stuck_input(arguments):
     print(f"stuck input: {arguments.instance}/{arguments.pin}[{arguments.bit}] tied to {arguments.value}")
 
 
+# CLOCK GATE EDITS
+def instance_statement(text, name):
+    start = re.compile(r"\b\w+\s+" + re.escape(reference(name)) + r"\s*\(").search(text)
+    if not start:
+        fail(f"no instance {name}")
+    return start.start(), text.index(";", start.end()) + 1
+
+
+def pin_connection(statement, name, pin):
+    match = re.compile(r"(\." + pin + r"\s*\()([^()]*?)(\))", re.S).search(statement)
+    if not match:
+        fail(f"{name} has no connection on {pin}")
+    return match
+
+
+def read_connectivity(text, cells):
+    instances = read_instances(text, cells)
+    drivers = {}
+    loads = defaultdict(list)
+    for master, name, pins in instances:
+        for pin, nets in pins.items():
+            for net in nets:
+                if pin in cells[master]:
+                    drivers[net.strip()] = (name, master, pins)
+                else:
+                    loads[net.strip()].append((name, master, pin, pins))
+    return instances, drivers, loads
+
+
+def is_buffer_or_inverter(master):
+    return re.match(r"(BUF|INV|HB|CKINV)", master) is not None
+
+
+# The test enable must reach the scan-enable port through buffers and an even
+# number of inverters, as the stitch left it.
+def enable_source(net, drivers):
+    inversions = 0
+    for _step in range(32):
+        if net == "scan_en":
+            return inversions % 2 == 0
+        if net not in drivers:
+            return False
+        _name, master, pins = drivers[net]
+        if not is_buffer_or_inverter(master) or "A" not in pins:
+            return False
+        inversions += master.startswith(("INV", "CKINV"))
+        net = pins["A"][0].strip()
+    return False
+
+
+# Registers behind a clock gate, through the buffers of the clock tree and
+# any gate that it clocks in turn.
+def gated_registers(gate_pins, loads, cells):
+    registers = set()
+    nets = [gate_pins["GCLK"][0].strip()]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, master, pin, pins in loads[net]:
+            if master.startswith("ICG") and pin == "CLK":
+                nets.append(pins["GCLK"][0].strip())
+            elif is_buffer_or_inverter(master):
+                nets.extend(connected[0].strip() for output, connected in pins.items() if output in cells[master])
+            else:
+                registers.add(name)
+    return registers
+
+
+def write_tied_gate(arguments):
+    cells = model_outputs(arguments.models)
+    text = read_text(arguments.netlist)
+    instances, drivers, loads = read_connectivity(text, cells)
+    gate = [(master, pins) for master, name, pins in instances if name == arguments.instance]
+    if not gate or not gate[0][0].startswith("ICG"):
+        fail(f"{arguments.instance} is no clock gate")
+    _master, gate_pins = gate[0]
+    if not enable_source(gate_pins["SE"][0].strip(), drivers):
+        fail(f"the test enable of {arguments.instance} does not come from scan_en")
+
+    rows = [line.split("\t") for line in read_text(arguments.chains).splitlines()[1:] if line.strip()]
+    chain_of = {row[2].replace("\\", ""): int(row[0]) for row in rows}
+    registers = gated_registers(gate_pins, loads, cells)
+    chains = sorted({chain_of[name] for name in registers if name in chain_of})
+    if not chains:
+        fail(f"none of the {len(registers)} registers behind {arguments.instance} is on a chain")
+
+    start, end = instance_statement(text, arguments.instance)
+    statement = text[start:end]
+    pin = pin_connection(statement, arguments.instance, "SE")
+    statement = statement[:pin.start(2)] + "1'b0" + statement[pin.end(2):]
+    with open(arguments.output, "w") as out:
+        out.write(text[:start] + statement + text[end:])
+    with open(arguments.chain_list, "w") as out:
+        out.write("".join(f"{chain}\n" for chain in chains))
+    on_chains = sum(1 for name in registers if name in chain_of)
+    print(f"tied gate: SE of {arguments.instance} tied to 0, {len(registers)} registers behind it, "
+          f"{on_chains} of them on chains {' '.join(str(chain) for chain in chains)}")
+
+
+# The inverter goes between the enable net and the gate, and its output net is
+# declared after the port list so that it is known before its first use.
+def write_inverted_enable(arguments):
+    text = read_text(arguments.netlist)
+    start, end = instance_statement(text, arguments.instance)
+    statement = text[start:end]
+    if not statement.startswith("ICG"):
+        fail(f"{arguments.instance} is no clock gate")
+    pin = pin_connection(statement, arguments.instance, "ENA")
+    enable = pin.group(2).strip()
+    enable = enable + " " if enable.startswith("\\") else enable
+    inverted = "inverted_gate_enable"
+    if re.search(r"\b" + inverted + r"\b", text):
+        fail(f"{arguments.netlist} already has a net {inverted}")
+    statement = statement[:pin.start(2)] + inverted + statement[pin.end(2):]
+    header_end = text.index(");", text.index("module ")) + 2
+    footer = text.rfind("endmodule")
+    inverter = reference(arguments.instance + "_enable_inverter")
+    patched = (text[:header_end] + f"\n wire {inverted};" + text[header_end:start] + statement + text[end:footer]
+               + f" {arguments.inverter} {inverter} (.A({enable}),\n    .Y({inverted}));\n" + text[footer:])
+    with open(arguments.output, "w") as out:
+        out.write(patched)
+    print(f"inverted enable: ENA of {arguments.instance} takes {enable.strip()} through {arguments.inverter}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -298,11 +425,27 @@ def main():
     stuck.add_argument("--bit", type=int, required=True)
     stuck.add_argument("--value", choices=("0", "1"), default="0")
     stuck.add_argument("--output", required=True)
+    tied = commands.add_parser("tie-gate-test-enable")
+    tied.add_argument("--netlist", required=True)
+    tied.add_argument("--chains", required=True)
+    tied.add_argument("--instance", required=True)
+    tied.add_argument("--output", required=True)
+    tied.add_argument("--chain-list", required=True)
+    tied.add_argument("models", nargs="+")
+    inverted = commands.add_parser("invert-gate-enable")
+    inverted.add_argument("--netlist", required=True)
+    inverted.add_argument("--instance", required=True)
+    inverted.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    inverted.add_argument("--output", required=True)
     arguments = parser.parse_args()
     if arguments.command == "region":
         write_region(arguments)
     elif arguments.command == "stuck-input":
         write_stuck_input(arguments)
+    elif arguments.command == "tie-gate-test-enable":
+        write_tied_gate(arguments)
+    elif arguments.command == "invert-gate-enable":
+        write_inverted_enable(arguments)
     else:
         write_broken_chain(arguments)
 
