@@ -76,6 +76,30 @@ eqcheck: $(EQ_NETLIST) tools/eqcheck/dia.yaml tools/eqcheck/drop_port.tcl
 	cd $(EQ_WORK) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log; exit $$status
 
+# EQUIVALENCE OF A WRONG NETLIST
+# The same job runs in a folder of its own on a copy of EQ_NETLIST in which
+# one inferred clock gate takes its enable through an inverter. Only the
+# checker's exit code 1 with a NOT-EQUIVALENT verdict in its report passes,
+# so a run that ends without an answer, or never starts, fails the target.
+EQ_BAD_WORK := $(shell readlink -f build)/eqcheck_gate_bad
+EQ_BAD_GATE ?= u_tracker.clockgate$$_12
+EQ_BAD_INVERTER ?= INVx1_ASAP7_75t_R
+
+.PHONY: eqcheck_gate_bad
+eqcheck_gate_bad: $(EQ_NETLIST)
+	rm -rf $(EQ_BAD_WORK)
+	mkdir -p $(EQ_BAD_WORK)/edit
+	python3 tb/netlist_tables.py invert-gate-enable --netlist $(EQ_NETLIST) --instance '$(EQ_BAD_GATE)' \
+	  --inverter $(EQ_BAD_INVERTER) --output $(EQ_BAD_WORK)/edit/inverted_enable.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_BAD_WORK)/edit/inverted_enable.v EQ_WORK=$(EQ_BAD_WORK) \
+	  > $(EQ_BAD_WORK)/make.log 2>&1 || true
+	@grep -h "Found difference\|Verdict" $(EQ_BAD_WORK)/run.log || { tail -20 $(EQ_BAD_WORK)/make.log; echo "the equivalence check gave no verdict"; exit 1; }
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  print("report: verdict", report["verdict"] + ", exit code", report["exit_code"]); \
+	  sys.exit(not (report["verdict"] == "NOT-EQUIVALENT" and report["exit_code"] == 1))' $(EQ_BAD_WORK)/report.json || \
+	  { echo 'the equivalence check did not reject the inverted enable of $(EQ_BAD_GATE)'; exit 1; }
+	@echo 'the equivalence check rejected the inverted enable of $(EQ_BAD_GATE)'
+
 # PLACE AND ROUTE
 # Every layout stage is a script of the flow library, run in a fresh session
 # of the router, which takes OpenROAD's commands.
