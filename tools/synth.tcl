@@ -104,9 +104,11 @@ set_dont_touch $placed
 # fewer than four bits keep their multiplexers. Up to 32 bits share a gate,
 # about one leaf of the clock tree: a bank queue entry of 63 bits then takes
 # two gates, where the cell's own drive would have split it into eleven.
-# The gate's test enable is tied low here and joined to scan_en by the scan
+# The gate drives the root buffer of its own branch of the clock tree, which
+# the weakest gate took 57 ps to do at the slow corner, so the x4 gate is
+# used. Its test enable is tied low here and joined to scan_en by the scan
 # stage of the layout.
-set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_cell ICGx4_ASAP7_75t_R
 set clock_gate_min_bits 4
 set clock_gate_max_bits 32
 
