@@ -84,7 +84,10 @@ foreach port $clock_ports {
 # An SRAM clock pin loads 25 fF, as much as a whole leaf of flops, so each
 # macro gets a leaf buffer of its own. It is a sibling of the leaf buffer
 # nearest to its pins, on the branch that the pins had before, so that the
-# macro is clocked at the depth of the flops around it.
+# macro is clocked at the depth of the flops around it. The buffer is a
+# strong one, since a register file's two pins behind a small leaf cell saw
+# 74 ps of slew at the typical corner.
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 dict for {macro iterms} $held_pins {
   set root [[block] findNet [dict get $held_roots $macro]]
   lassign [clock_branch $root] cells leaves
@@ -116,7 +119,7 @@ dict for {macro iterms} $held_pins {
     lappend load_pins [get_pins $macro/[[$iterm getMTerm] getName]]
   }
   set name [string map {. _} $macro]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -net [$parent getName] -load_pins $load_pins \
+  insert_buffer -buffer_cell $macro_clock_buffer -net [$parent getName] -load_pins $load_pins \
     -location [list $pin_x $pin_y] -buffer_name clock_$name -net_name clock_$name
   puts [format "clock: %s beside %s, %.1f um from its pins" $macro [$leaf_buffer getName] $best_distance]
 }
