@@ -119,8 +119,14 @@ route_estimate: $(PNR_DIR)/3_detail_place.odb
 # specification asks over flops and SRAMs, and repair pays for setup.
 # Leaves of 64 flops gave 67.9 ps of slew at the typical corner, over the
 # 60 ps that sign-off allows; the builder aims at 4/5 of -max_sink_slew,
-# which it reads at the slow corner.
-export CLOCK_TREE_ARGS ?= -max_skew 40 -no_timing -max_sink_slew 75
+# which it reads at the slow corner. The flops behind one clock gate (a
+# bank queue entry, say) lie spread over their unit, and with clusters of
+# the stock size each gate got a branch three buffers deep, which took the
+# insertion to 378 ps. Clusters up to 100 um wide and a slew aim of 50 ps
+# at the slow corner give one or two leaves a gate (insertion 327 ps, skew
+# 77 ps at the slow corner after routing, clock pin slew at most 44 ps at
+# the typical corner).
+export CLOCK_TREE_ARGS ?= -max_skew 40 -no_timing -max_sink_slew 75 -max_slew 50 -sink_clustering_max_diameter 100
 
 # NETLIST SIMULATION
 # A run starts in its own folder, which holds files.f. The netlist runs in
