@@ -133,3 +133,18 @@ export CLOCK_TREE_ARGS ?= -max_skew 40 -no_timing -max_sink_slew 75 -max_slew 50
 # four states from X on the kit's cell models with their specify blocks off.
 GLS_THREADS ?= 4
 netlist_sim = $(SIMULATOR) sim -f files.f -I $(abspath $(2)) --top $(1) -nospecify --threads $(GLS_THREADS) --seed $(GLS_SEED)
+
+# ---------------------------------------------------------------------------
+# POWER ACTIVITY (for power.mk, the power split)
+# The netlist simulation also writes the activity of the design's nets, as
+# SAIF (toggle counts and time at 0, 1 and X of each net of one scope),
+# counted from a start time on to the end of the run. Appended to a
+# netlist_sim command line. The run is two-state with every unknown taken
+# as 0, as a two-state simulator (sign-off's) runs the netlist: in four
+# states the macro models drive rd_out unknown after every cycle without
+# ce_in and the datapath flops start unknown, which left 30% of the
+# net-time of test=peak unknown and uncounted. Arguments: output file, the
+# design's instance path in the bench with dots (dia_tb.dut), start in ps
+# (the simulator's ticks, the benches' 1 ps precision).
+netlist_activity = --two-state=0 --activity $(1) --activity-scope $(2) --activity-from $(3)
+# ---------------------------------------------------------------------------
