@@ -6,6 +6,7 @@ include sim.mk
 include checks.mk
 include reports.mk
 include handoff.mk
+include power.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
