@@ -179,9 +179,33 @@ $(PNR_DIR)/6_patches.tsv: $(PNR_DIR)/6_patches.stamp
 	@mv $@.new $@
 	@grep -h "^drc_patch:" $(PNR_DIR)/6_patches.log
 
-# FINAL
-$(PNR_DIR)/6_final.stamp: $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv FORCE
+# FIRST ROUND
+# Patches, trims and the nets to route again, applied to the filled layout.
+$(PNR_DIR)/6_patch.stamp: $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv FORCE
 	$(call stamp,$(LATE_LIBRARY) flow/dia/patch.tcl flow/dia/deck_patches.tcl $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
+
+$(PNR_DIR)/6_patch.odb: PNR_STEP_ENV := PATCH_ROUND=1
+$(PNR_DIR)/6_patch.odb: $(PNR_DIR)/6_patch.stamp
+	$(call run_stage,6_patch,flow/dia/patch.tcl)
+
+# SECOND ROUND
+# The script looks again, only about the spots where the first round routed
+# a net anew, since the router's new wires there have met no deck check.
+$(PNR_DIR)/6_repatches.stamp: $(PNR_DIR)/6_patch.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_patch.def $(PNR_DIR)/6_patch.shapes.tsv $(PNR_DIR)/6_patches.tsv scripts/drc_patch.py scripts/gds_merge.py,repatches)
+
+$(PNR_DIR)/6_repatches.tsv: $(PNR_DIR)/6_repatches.stamp
+	$(call gds_merge,$(PNR_DIR)/6_patch.def,$(PNR_DIR)/6_patch.gds)
+	@echo "running deck patches about the rerouted nets"
+	@python3 scripts/drc_patch.py --gds $(PNR_DIR)/6_patch.gds --shapes $(PNR_DIR)/6_patch.shapes.tsv \
+	  --near $(PNR_DIR)/6_patches.tsv --out $@.new \
+	  --report $(PNR_DIR)/6_repatches.rpt > $(PNR_DIR)/6_repatches.log 2>&1 || { rm -f $@.new; tail -5 $(PNR_DIR)/6_repatches.log; exit 1; }
+	@mv $@.new $@
+	@grep -h "^drc_patch:" $(PNR_DIR)/6_repatches.log
+
+# FINAL
+$(PNR_DIR)/6_final.stamp: $(PNR_DIR)/6_patch.odb $(PNR_DIR)/6_repatches.tsv FORCE
+	$(call stamp,$(LATE_LIBRARY) flow/dia/patch.tcl flow/dia/deck_patches.tcl $(PNR_DIR)/6_patch.odb $(PNR_DIR)/6_repatches.tsv $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.stamp
 	$(call run_stage,6_final,flow/dia/patch.tcl)

@@ -38,7 +38,9 @@ from the signal metal, which no lengthened wire end can mend.
 
 Output: one line a piece (net, layer, box in nanometres) and one line a
 trim (net, "trim", the via's origin in nanometres, the side whose cut goes,
-the via's name), applied to the database by the final stage; and a report
+the via's name), applied to the database by the final stage, one line a
+net to route again where a marker is left (net, "reroute", layer, the
+marker's box); and a report
 of the markers before and after by rule.
 """
 import argparse
@@ -103,8 +105,10 @@ def rules(region, vertical):
     # The technology's end-of-line keep-out, as the router's check was seen
     # to apply it: 48 nm between two ends on one track.
     found.append(("K", region.space_check(nm(48), False, projection).edges().with_angle(across, False)))
+    # The router measures the corner spacing as the larger of the two
+    # offsets, not as the diagonal: it marked corners 24 by 35 nm apart.
     corner = db.Edges()
-    for pair in region.space_check(nm(40), False, db.Region.Euclidian).each():
+    for pair in region.space_check(nm(40), False, db.Region.Square).each():
         a, b = pair.first.bbox(), pair.second.bbox()
         if min(a.right, b.right) - max(a.left, b.left) <= 0 and min(a.top, b.top) - max(a.bottom, b.bottom) <= 0:
             corner.insert(pair.first)
@@ -230,7 +234,7 @@ def box_key(box):
     return (box.left, box.bottom, box.right, box.top)
 
 
-def patch_layer(gds, shapes, layer):
+def patch_layer(gds, shapes, layer, near=None):
     started = time.time()
     gds_layer, direction, targets = LAYERS[layer]
     vertical = direction == "vertical"
@@ -254,7 +258,7 @@ def patch_layer(gds, shapes, layer):
     for rule, edges in rules(region, vertical):
         for edge in edges.each():
             before[rule] += 1
-            if rule in targets:
+            if rule in targets and (near is None or any(box.touches(edge.bbox()) for box in near)):
                 queue.append((rule, edge))
 
     polygons = Grid()
@@ -456,10 +460,31 @@ def patch_layer(gds, shapes, layer):
         for edge in edges.each():
             reason = left_keys.get(key_of(rule, edge), "no piece nor trim clears it without another marker")
             left.append((rule, edge.bbox(), reason))
+    # A marker that neither a piece nor a trim clears is left to the router:
+    # one signal net of those whose shapes make it is routed again away
+    # from the spot. Clock nets are taken last, then the net with the
+    # fewest shapes.
+    reroutes = []
+    spots = []
+    for rule, spot, reason in left:
+        owners = {net for net, box in boxes.query(spot.enlarged(Q, Q)) if box.enlarged(Q, Q).touches(spot)}
+        if not owners:
+            continue
+        for entry in spots:
+            if entry[0].enlarged(nm(REACH), nm(REACH)).touches(spot):
+                entry[0] = entry[0] + spot
+                entry[1] |= owners
+                break
+        else:
+            spots.append([spot, set(owners)])
+    for spot, owners in spots:
+        net = min(owners, key=lambda name: (name.startswith("clknet"), len(nets.get(name, ())), name))
+        reroutes.append((net, spot))
     return {
         "layer": layer,
         "patches": patches,
         "trims": trims,
+        "reroutes": reroutes,
         "left": left,
         "before": before,
         "after": after,
@@ -474,7 +499,20 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("--layers", default="M5,M4")
+    parser.add_argument("--near", type=pathlib.Path,
+                        help="an earlier patch list: only markers within 2 um of its rerouted spots are patched")
     arguments = parser.parse_args()
+    near = None
+    if arguments.near is not None:
+        if not arguments.near.is_file():
+            raise SystemExit(f"FAIL drc_patch: no file {arguments.near}")
+        near = []
+        for line in arguments.near.read_text().splitlines():
+            fields = line.split("\t")
+            if line.startswith("#") or len(fields) != 7 or fields[1] != "reroute":
+                continue
+            x0, y0, x1, y1 = (int(value) * Q for value in fields[3:])
+            near.append(db.Box(x0, y0, x1, y1).enlarged(nm(2000), nm(2000)))
     for path in (arguments.gds, arguments.shapes):
         if not path.is_file():
             raise SystemExit(f"FAIL drc_patch: no file {path}")
@@ -483,11 +521,13 @@ def main():
         if layer not in LAYERS:
             raise SystemExit(f"FAIL drc_patch: no rules for layer {layer}")
     with concurrent.futures.ProcessPoolExecutor(max_workers=len(layers)) as pool:
-        results = list(pool.map(patch_layer, [arguments.gds] * len(layers), [arguments.shapes] * len(layers), layers))
+        results = list(pool.map(patch_layer, [arguments.gds] * len(layers), [arguments.shapes] * len(layers), layers,
+                                [near] * len(layers)))
 
     lines = [f"# generated by the final stage of make (scripts/drc_patch.py) from {arguments.gds.name}",
              "# pieces: net\tlayer\tx0_nm\ty0_nm\tx1_nm\ty1_nm",
-             "# trims:  net\ttrim\tvia_x_nm\tvia_y_nm\tside_whose_cut_goes\tvia"]
+             "# trims:  net\ttrim\tvia_x_nm\tvia_y_nm\tside_whose_cut_goes\tvia",
+             "# reroutes: net\treroute\tlayer\tx0_nm\ty0_nm\tx1_nm\ty1_nm"]
     report = ["Deck patches: markers of the deck's width and spacing lines, of the",
               "technology's corner spacing (C) and of its end-of-line keep-out (K),",
               "before and after the patches",
@@ -497,6 +537,9 @@ def main():
             lines.append(f"{net}\t{layer}\t{box.left // Q}\t{box.bottom // Q}\t{box.right // Q}\t{box.top // Q}")
         for net, name, x, y, side, _, _ in result["trims"]:
             lines.append(f"{net}\ttrim\t{x}\t{y}\t{side}\t{name}")
+        for net, spot in result["reroutes"]:
+            lines.append(f"{net}\treroute\t{result['layer']}\t{spot.left // Q}\t{spot.bottom // Q}\t"
+                         f"{spot.right // Q}\t{spot.top // Q}")
         for rule in sorted(set(result["before"]) | set(result["after"])):
             report.append(f"{result['layer']:6} {rule:5} {result['before'][rule]:7d} {result['after'][rule]:7d}")
     report.append("")
@@ -508,6 +551,9 @@ def main():
             report.append(f"  trim {net} {name} at ({x / 1000:.3f},{y / 1000:.3f}): {side} cut left out, pad "
                           f"({before.left:.3f},{before.bottom:.3f};{before.right:.3f},{before.top:.3f}) to "
                           f"({after.left:.3f},{after.bottom:.3f};{after.right:.3f},{after.top:.3f})")
+        for net, spot in result["reroutes"]:
+            box = spot.to_dtype(GDS_UNIT_UM)
+            report.append(f"  reroute {net} away from ({box.left:.3f},{box.bottom:.3f};{box.right:.3f},{box.top:.3f})")
         for rule, spot, reason in result["left"]:
             box = spot.to_dtype(GDS_UNIT_UM)
             report.append(f"  {result['layer']}.{rule} at ({box.left:.3f},{box.bottom:.3f};{box.right:.3f},{box.top:.3f}): {reason}")

@@ -73,13 +73,14 @@ proc apply_deck_patches {path} {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    if {[llength [set fields [split $line \t]]] != 6} {
+    set fields [split $line \t]
+    if {[lindex $fields 1] in {trim reroute}} {
+      continue
+    }
+    if {[llength $fields] != 6} {
       error "deck patches: line not understood: $line"
     }
     lassign $fields name layer_name x0 y0 x1 y1
-    if {$layer_name eq "trim"} {
-      continue
-    }
     set net [[block] findNet $name]
     set layer [$tech findLayer $layer_name]
     if {$net eq "NULL" || $layer eq "NULL" || [$net getWire] eq "NULL"} {
@@ -240,4 +241,94 @@ proc apply_via_trims {path {trim_layer M4}} {
   }
   puts "via trims: $count supply vias trimmed from $path"
   return $count
+}
+
+# A marker that no patch or trim clears is left to the router. Each named
+# net loses its wiring and is routed again while obstructions stand where
+# its own shapes on the marker's layer were, within one track pitch of the
+# marker, so that the new route keeps its end away from the spot. An
+# obstruction over a neighbour's metal would make the router move that
+# neighbour too, which no deck check has seen.
+proc own_shapes_near {net layer box} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  set walker [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[[$shape getVia] getBlockVia] getBoxes]}]
+      lassign [$shape getViaXY] x y
+      set pieces {}
+      foreach part $boxes {
+        if {[$part getTechLayer] eq $layer} {
+          lappend pieces [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+      }
+    } elseif {[$shape getTechLayer] eq $layer} {
+      set pieces [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    } else {
+      continue
+    }
+    foreach piece $pieces {
+      lassign $piece a b c d
+      if {$a <= $x1 && $c >= $x0 && $b <= $y1 && $d >= $y0} {
+        lappend found $piece
+      }
+    }
+  }
+  return $found
+}
+
+proc reroute_deck_markers {path} {
+  require_file $path "deck patches"
+  set tech [[ord::get_db] getTech]
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+  set nets {}
+  set blocks {}
+  foreach line $lines {
+    set fields [split $line \t]
+    if {$line eq "" || [string index $line 0] eq "#" || [lindex $fields 1] ne "reroute"} {
+      continue
+    }
+    if {[llength $fields] != 7} {
+      error "reroutes: line not understood: $line"
+    }
+    lassign $fields name kind layer_name x0 y0 x1 y1
+    set net [[block] findNet $name]
+    set layer [$tech findLayer $layer_name]
+    if {$net eq "NULL" || $layer eq "NULL" || [$net getWire] eq "NULL"} {
+      error "reroutes: no routed net $name or no layer $layer_name"
+    }
+    set margin [$layer getPitch]
+    set pieces [own_shapes_near $net $layer \
+      [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]
+    if {[llength $pieces] == 0} {
+      error "reroutes: $name has no $layer_name shape at the marker"
+    }
+    foreach piece $pieces {
+      lappend blocks [odb::dbObstruction_create [block] $layer {*}$piece]
+    }
+    lappend nets $net
+  }
+  if {[llength $nets] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+    puts "reroutes: [$net getName] routed again"
+  }
+  global_route -end_incremental
+  set pin_keepouts [keep_m5_off_macro_pins]
+  detailed_route -or_seed $::place_seed -verbose 1
+  release_keepouts $pin_keepouts
+  foreach obstruction $blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+  return [llength $nets]
 }

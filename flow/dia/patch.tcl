@@ -2,10 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] post_place.tcl]
 source [file join [file dirname [info script]] deck_patches.tcl]
 
-stage_start 6_final
-set_thread_count $thread_count
-read_built_stage 6_fill
-
 # DECK PATCHES
 # The router follows the technology LEF, which leaves out some spacing
 # rules of the flow's DRC deck for the kit (M5.S.5, M4.S.2 to M4.S.4).
@@ -13,8 +9,41 @@ read_built_stage 6_fill
 # tracks where the filled layout breaks them; the pieces join the nets'
 # wiring here. Where a supply's via pad of two cuts ends too close to
 # signal metal, the script named the cut that goes; those vias are trimmed.
-set patches [apply_deck_patches $build_dir/6_patches.tsv]
-set trims [apply_via_trims $build_dir/6_patches.tsv]
+# Where neither clears a marker, the script named a net to route again.
+# The first round applies all three and hands its layout back to the
+# script, which patches the rerouted nets' surroundings; the second round
+# applies those pieces alone.
+set round [env_or PATCH_ROUND 2]
+if {$round == 1} {
+  stage_start 6_patch
+  set_thread_count $thread_count
+  read_built_stage 6_fill
+  set patches [apply_deck_patches $build_dir/6_patches.tsv]
+  set trims [apply_via_trims $build_dir/6_patches.tsv]
+  set reroutes [reroute_deck_markers $build_dir/6_patches.tsv]
+  connect_supplies
+  write_db $build_dir/6_patch.odb
+  write_def $build_dir/6_patch.def
+  write_layer_shapes $build_dir/6_patch.shapes.tsv {M4 M5}
+  write_stage_report 6_patch [dict create deck_patches $patches via_trims $trims reroutes $reroutes]
+  exit 0
+}
+
+stage_start 6_final
+set_thread_count $thread_count
+read_built_stage 6_patch
+set second_patches [apply_deck_patches $build_dir/6_repatches.tsv]
+set first_report [open $build_dir/6_patch.json]
+set first_figures [read $first_report]
+close $first_report
+foreach key {deck_patches via_trims reroutes} {
+  if {![regexp "\"$key\": (\[0-9\]+)" $first_figures -> first($key)]} {
+    error "the first round's report gives no $key"
+  }
+}
+set patches [expr {$first(deck_patches) + $second_patches}]
+set trims $first(via_trims)
+set reroutes $first(reroutes)
 
 # SUPPLIES
 set region_supplied [connect_supplies]
@@ -47,6 +76,7 @@ set figures [dict merge [fill_figures [design_figures]] [timing_figures 6_final]
 dict set figures fill_added [lindex [split [lindex $fill_added 0] " "] end]
 dict set figures deck_patches $patches
 dict set figures via_trims $trims
+dict set figures reroutes $reroutes
 dict set figures antenna_violations $antennas
 dict set figures drc_markers $drc_markers
 dict set figures region_supplied $region_supplied
