@@ -190,15 +190,16 @@ $(PNR_DIR)/6_patch.odb: $(PNR_DIR)/6_patch.stamp
 
 # SECOND ROUND
 # The script looks again, only about the spots where the first round routed
-# a net anew, since the router's new wires there have met no deck check.
+# a net anew (after a marker or a hold repair), since the router's new
+# wires there have met no deck check.
 $(PNR_DIR)/6_repatches.stamp: $(PNR_DIR)/6_patch.odb FORCE
-	$(call stamp,$(PNR_DIR)/6_patch.def $(PNR_DIR)/6_patch.shapes.tsv $(PNR_DIR)/6_patches.tsv scripts/drc_patch.py scripts/gds_merge.py,repatches)
+	$(call stamp,$(PNR_DIR)/6_patch.def $(PNR_DIR)/6_patch.shapes.tsv $(PNR_DIR)/6_patch.near.tsv scripts/drc_patch.py scripts/gds_merge.py,repatches)
 
 $(PNR_DIR)/6_repatches.tsv: $(PNR_DIR)/6_repatches.stamp
 	$(call gds_merge,$(PNR_DIR)/6_patch.def,$(PNR_DIR)/6_patch.gds)
 	@echo "running deck patches about the rerouted nets"
 	@python3 scripts/drc_patch.py --gds $(PNR_DIR)/6_patch.gds --shapes $(PNR_DIR)/6_patch.shapes.tsv \
-	  --near $(PNR_DIR)/6_patches.tsv --out $@.new \
+	  --near $(PNR_DIR)/6_patch.near.tsv --out $@.new \
 	  --report $(PNR_DIR)/6_repatches.rpt > $(PNR_DIR)/6_repatches.log 2>&1 || { rm -f $@.new; tail -5 $(PNR_DIR)/6_repatches.log; exit 1; }
 	@mv $@.new $@
 	@grep -h "^drc_patch:" $(PNR_DIR)/6_repatches.log

@@ -20,12 +20,101 @@ if {$round == 1} {
   read_built_stage 6_fill
   set patches [apply_deck_patches $build_dir/6_patches.tsv]
   set trims [apply_via_trims $build_dir/6_patches.tsv]
+
+  # HOLD AFTER ROUTING
+  # Hold is repaired once more on the extracted layout. The release asks
+  # 10 ps at sign-off, and routing took up to 5 ps of the margin that the
+  # earlier stages repair to, so the gated layout first signed off at
+  # 9.8 ps on a scan path. Only new and resized cells may move, and the
+  # nets that reach them are routed again.
+  set final_hold_margin 11
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_patch.before.spef
+  read_spef $build_dir/6_patch.before.spef
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $final_hold_margin
+  set changed {}
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  fence_new_cells_and_clocks
+  detailed_placement -max_displacement $detail_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[dict size $touched] > 0} {
+    set pin_keepouts [keep_m5_off_macro_pins]
+    detailed_route -or_seed $place_seed -verbose 1
+    release_keepouts $pin_keepouts
+  }
+  filler_placement $fill_masters
+  puts "hold: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
+
   set reroutes [reroute_deck_markers $build_dir/6_patches.tsv]
   connect_supplies
+
+  # The second round of the script looks about the rerouted spots and
+  # about every net that the hold repair routed again.
+  set near [open $build_dir/6_patch.near.tsv w]
+  puts $near "# spots routed again in the first round of the deck patches (flow/dia/patch.tcl)"
+  foreach line [split [read [set in [open $build_dir/6_patches.tsv]]] \n] {
+    if {[lindex [split $line \t] 1] eq "reroute"} {
+      puts $near $line
+    }
+  }
+  close $in
+  dict for {name net} $touched {
+    set box ""
+    foreach iterm [$net getITerms] {
+      set rect [$iterm getBBox]
+      set pin [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {$box eq ""} {
+        set box $pin
+      } else {
+        set box [list [expr {min([lindex $box 0], [lindex $pin 0])}] [expr {min([lindex $box 1], [lindex $pin 1])}] \
+          [expr {max([lindex $box 2], [lindex $pin 2])}] [expr {max([lindex $box 3], [lindex $pin 3])}]]
+      }
+    }
+    if {$box ne ""} {
+      foreach layer {M4 M5} {
+        puts $near [join [concat [list $name reroute $layer] $box] \t]
+      }
+    }
+  }
+  close $near
+
   write_db $build_dir/6_patch.odb
   write_def $build_dir/6_patch.def
   write_layer_shapes $build_dir/6_patch.shapes.tsv {M4 M5}
-  write_stage_report 6_patch [dict create deck_patches $patches via_trims $trims reroutes $reroutes]
+  write_stage_report 6_patch [dict create deck_patches $patches via_trims $trims reroutes $reroutes \
+    hold_cells [llength $changed] hold_nets [dict size $touched]]
   exit 0
 }
 
