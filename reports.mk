@@ -70,13 +70,12 @@ paths_report_bad:
 # DRC WINDOWS
 # Sign-off's DRC judges a fifth of the die's 10 um windows, drawn by seed
 # and weighted by wiring. Each seed runs alone with its own output folder,
-# and drc_windows counts the windows that the runs have judged and lists
+# and drc_windows counts the windows that the runs have judged and prints
 # those never judged. Seed 0 is the draw of the whole sign-off run.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 DRC_SEED_THREADS ?= 3
 DRC_SEED_ZERO_RUN ?= build/signoff/dia
 DRC_RUNS := $(DRC_SEED_ZERO_RUN) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_s$(seed))
-DRC_UNJUDGED := runs/drc_unjudged.tsv
 
 .PHONY: drc_seeds drc_windows drc_windows_bad
 drc_seeds: $(PNR_DIR)/6_final.gds
@@ -87,7 +86,7 @@ drc_seeds: $(PNR_DIR)/6_final.gds
 	done
 
 drc_windows:
-	python3 scripts/drc_windows.py --gds $(PNR_DIR)/6_final.gds --unjudged $(DRC_UNJUDGED) $(DRC_RUNS)
+	python3 scripts/drc_windows.py --gds $(PNR_DIR)/6_final.gds $(DRC_RUNS)
 
 # A run folder without window cuts must fail the count.
 drc_windows_bad:
@@ -98,15 +97,20 @@ drc_windows_bad:
 	@echo "the window count rejected a run without windows"
 
 # DRC STAND-IN
-# The flow's own deck judges the windows that no draw has judged. Its
+# The flow's own deck judges every window of the die, whichever windows
+# sign-off has drawn: the latch-up rule in one run over the whole die, every
+# other rule on each window grown by 2 um, one KLayout job per window. Its
 # verdict admits only the rules that stock material of the flow and kit
 # breaks as well, found by drc_stock over every window of three layouts:
 # the flow's stock design, the kit's default vias on minimum-width wires,
 # and each kit cell that the layout uses, alone beside a tap cell. The stock
 # design alone has no grid above M6 and no scan flop. The scratch folder
-# holds the window cuts and the edited copies of the deck.
+# holds the window cuts and the edited copies of the deck. A deck that ends
+# without a report or runs past DRC_STANDIN_TIMEOUT seconds fails the run.
 DRC_DECK ?= $(ASAP7_DIR)/drc/asap7.lydrc
 DRC_JOBS ?= 4
+DRC_STANDIN_JOBS ?= 6
+DRC_STANDIN_TIMEOUT ?= 900
 DRC_SCRATCH ?= build/drc
 DRC_STOCK_RULES := runs/drc_stock_rules.tsv runs/drc_stock_vias.tsv runs/drc_stock_cells.tsv
 DRC_STOCK_DIR ?= $(abspath build/drc_stock)
@@ -114,18 +118,19 @@ DRC_STOCK_CONFIG ?= $(FLOW_HOME)/designs/asap7/gcd/config.mk
 DRC_STOCK_GDS := $(DRC_STOCK_DIR)/results/asap7/gcd/base/6_final.gds
 DRC_KIT_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 DRC_BAD_WINDOW ?= 12,12
-drc_standin_run = python3 scripts/drc_standin.py --deck $(DRC_DECK) --jobs $(DRC_JOBS) $(1)
+drc_standin_run = python3 scripts/drc_standin.py --deck $(DRC_DECK) --jobs $(DRC_STANDIN_JOBS) \
+  --timeout $(DRC_STANDIN_TIMEOUT) $(1)
 
 .PHONY: drc_standin drc_standin_bad drc_stock
 drc_standin: $(PNR_DIR)/6_final.gds
 	$(call run_check,$(CHECKS_DIR)/drc_standin.rpt,$(call drc_standin_run,--gds $(PNR_DIR)/6_final.gds \
-	  --windows $(DRC_UNJUDGED) --stock-rules $(DRC_STOCK_RULES) --scratch $(DRC_SCRATCH)/standin))
+	  --stock-rules $(DRC_STOCK_RULES) --scratch $(DRC_SCRATCH)/standin))
 
 # ROUTING LAYERS OVER THE WHOLE DIE
-# The deck's rules of M4, M5 and their vias on the whole die at once, since
-# the deck patches of the final stage change only those layers. make
-# drc_layers_fill runs it on the filled layout before the patches, which
-# breaks M5.S.5, and must fail.
+# The deck's rules of M4, M5 and their vias on the whole die at once, every
+# rule of V3 and V4 among them, since the deck patches and via trims of the
+# final stage change only those layers. make drc_layers_fill runs it on the
+# filled layout before the patches, which breaks M5.S.5, and must fail.
 drc_layers_run = python3 scripts/drc_layers.py --deck $(DRC_DECK) --stock-rules $(DRC_STOCK_RULES) --threads $(DRC_JOBS) $(1)
 
 .PHONY: drc_layers drc_layers_fill
@@ -152,7 +157,7 @@ $(DRC_STOCK_GDS):
 
 # Arguments: GDS, rule list, what the GDS is, scratch name.
 define drc_stock_list
-	@$(call drc_standin_run,--gds $(1) --all-windows --write-rules $(2) --source "$(3)" \
+	@$(call drc_standin_run,--gds $(1) --write-rules $(2) --source "$(3)" \
 	  --scratch $(DRC_SCRATCH)/$(4)) > $(DRC_SCRATCH)/$(4).rpt 2>&1; status=$$?; \
 	  cat $(DRC_SCRATCH)/$(4).rpt; exit $$status
 endef
@@ -167,14 +172,40 @@ drc_stock: $(DRC_STOCK_GDS) $(PNR_DIR)/6_final.def
 	  --tap TAPCELL_ASAP7_75t_R --out $(DRC_SCRATCH)/probe/kit_cells.gds
 	$(call drc_stock_list,$(DRC_SCRATCH)/probe/kit_cells.gds,runs/drc_stock_cells.tsv,the kit's cells that the layout uses,cells)
 
-# A copy of the GDS with two M5 bars 20 nm apart in one listed window must
-# fail on M5.S.1 in that window.
+# A copy of the GDS with two M5 bars 20 nm apart in one window must fail
+# on M5.S.1 in that window. Only that window is cut, and the latch-up run
+# still covers the whole die.
 drc_standin_bad: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(DRC_SCRATCH)/bad
 	python3 $(CASES)/drc_spacing.py --gds $(PNR_DIR)/6_final.gds --out $(DRC_SCRATCH)/bad/6_final.gds --window $(DRC_BAD_WINDOW)
-	@if $(call drc_standin_run,--gds $(DRC_SCRATCH)/bad/6_final.gds --windows $(DRC_UNJUDGED) --only $(DRC_BAD_WINDOW) \
+	@if $(call drc_standin_run,--gds $(DRC_SCRATCH)/bad/6_final.gds --only $(DRC_BAD_WINDOW) \
 	  --stock-rules $(DRC_STOCK_RULES) --scratch $(DRC_SCRATCH)/bad) > $(DRC_SCRATCH)/bad/drc_standin.rpt 2>&1; then \
 	  cat $(DRC_SCRATCH)/bad/drc_standin.rpt; echo "FAIL drc_standin_bad: the stand-in passed the planted spacing error"; exit 1; fi
 	@grep -h "M5.S.1 in window $(DRC_BAD_WINDOW)" $(DRC_SCRATCH)/bad/drc_standin.rpt || \
 	  { cat $(DRC_SCRATCH)/bad/drc_standin.rpt; echo "FAIL drc_standin_bad: rejected, but not for M5.S.1 in window $(DRC_BAD_WINDOW)"; exit 1; }
 	@echo "the DRC stand-in rejected the planted spacing error"
+
+# DRC OVER THE WHOLE DIE
+# The flow's whole deck on the whole GDS at once, as two scratch copies run
+# side by side: the latch-up rule flat on one thread, every other rule in
+# deep mode on DRC_DIE_THREADS. Markers outside the stock rules fail, and
+# each marker is reported with the 10 um windows that it touches.
+DRC_DIE_THREADS ?= 4
+drc_die_run = python3 scripts/drc_die.py --deck $(DRC_DECK) --stock-rules $(DRC_STOCK_RULES) --threads $(DRC_DIE_THREADS) $(1)
+
+.PHONY: drc_die drc_die_bad
+drc_die: $(PNR_DIR)/6_final.gds
+	$(call run_check,$(CHECKS_DIR)/drc_die.rpt,$(call drc_die_run,--gds $(PNR_DIR)/6_final.gds --scratch $(DRC_SCRATCH)/die))
+
+# The spacing error of drc_standin_bad, planted in a copy of the whole die,
+# must fail on M5.S.1 in its window.
+drc_die_bad: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(DRC_SCRATCH)/die_bad
+	python3 $(CASES)/drc_spacing.py --gds $(PNR_DIR)/6_final.gds --out $(DRC_SCRATCH)/die_bad/6_final.gds --window $(DRC_BAD_WINDOW)
+	@if $(call drc_die_run,--gds $(DRC_SCRATCH)/die_bad/6_final.gds --scratch $(DRC_SCRATCH)/die_bad) \
+	  > $(DRC_SCRATCH)/die_bad/drc_die.rpt 2>&1; then \
+	  cat $(DRC_SCRATCH)/die_bad/drc_die.rpt; echo "FAIL drc_die_bad: the whole-die run passed the planted spacing error"; exit 1; fi
+	@grep -h "M5.S.1 in window $(DRC_BAD_WINDOW) " $(DRC_SCRATCH)/die_bad/drc_die.rpt || \
+	  { cat $(DRC_SCRATCH)/die_bad/drc_die.rpt; echo "FAIL drc_die_bad: rejected, but not for M5.S.1 in window $(DRC_BAD_WINDOW)"; exit 1; }
+	@grep -h "^FAIL drc_die" $(DRC_SCRATCH)/die_bad/drc_die.rpt
+	@echo "the whole-die DRC rejected the planted spacing error"

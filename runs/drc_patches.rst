@@ -228,3 +228,34 @@ cuts at each; the 34 trimmed pins keep 7 of their 8 cuts.
 The finder's reading of the deck lines is its own (scripts/drc_patch.py),
 held to the installed deck only through ``make drc_layers`` and the
 stand-in.
+
+Release 1.1
+-----------
+
+``make drc_layers`` now runs every V3 rule of the deck as well (V3.W.1,
+V3.S.1 to S.4, V3.M3.EN.1 and V3.AUX.1, beside V3.M4.EN.2 and V3.M4.AUX.2),
+35 rules in all, since the via trims take V3 cuts away. On the GDS of
+release 1.0.3 it passes with the markers that it counted before, and no
+V3 rule has a marker:
+
+.. code-block:: text
+
+   pass drc_layers: 56573 markers of 35 rules, 0 outside the stock rules, 232 s
+
+On the filled layout of release 1.1 before its patches (build/pnr/6_fill.gds
+of 19:21) it fails, as ``make drc_layers_fill`` requires:
+
+.. code-block:: text
+
+   FAIL drc_layers: 55275 markers of 35 rules, 1286 outside the stock rules, 164 s;
+   M4.S.3 107; M4.S.4 35; M5.S.5 1144
+
+On the patched layout of release 1.1 (build/pnr/6_final.gds of 20:18,
+sha256 fa1dff25...) it fails on three places of M5.S.5, all in window
+17,11 (edges at x 166.248 to 166.464 um, y 107.243 to 107.641 um). These
+are left open for the layout:
+
+.. code-block:: text
+
+   M5.S.5           NO           6  edge: (166.272,107.461;166.272,107.5); edge: (166.248,107.5;166.248,107.461); ...
+   FAIL drc_layers: 53995 markers of 35 rules, 6 outside the stock rules, 155 s; M5.S.5 6

@@ -1,61 +1,52 @@
-DRC stand-in over the windows sign-off never judged
-===================================================
+DRC stand-in over every window
+==============================
 
-The die of ``dia`` is 267.732 x 178.740 um. Sign-off's DRC cuts it into
-27 x 18 windows of 9.916 x 9.930 um and judges a draw of 98 of them a run,
-weighted by signal wiring. The 13 draws (seed 0 of the whole sign-off run
-and seeds 1 to 12, see "DRC windows over several seeds") judged 362 of the
-486 windows. The other 124 were never drawn: 114 lie mostly over the 12
-black-box macros, which carry little signal wiring, and 10 along the north
-edge and on the line between the fence and the clamp band.
+The die of ``dia`` in release 1.1 is 262.278 x 174.690 um. Sign-off's DRC
+cuts it into 27 x 18 windows of 9.714 x 9.705 um and judges a draw of 98
+of them a run, weighted by signal wiring (record "DRC windows over several
+seeds"). The project's own stand-in, ``make drc_standin``, runs the flow's
+KLayout deck for ASAP7 over all 486 windows of the die at every sign-off
+run, so that no window depends on the draw. Up to release 1.0.3 it ran
+only over the 124 windows that 13 draws of the old die had never judged.
+That list belonged to the die of release 1.0 and has been removed.
 
-``make drc_windows`` now also writes these 124 windows, with their boxes
-on the grid taken from the GDS, to runs/drc_unjudged.tsv. ``make
-drc_standin`` runs the flow's KLayout deck for ASAP7 on exactly these
-windows.
+How it runs
+-----------
 
-What was run
-------------
-
-All runs are on the layout of release 1.0 (commit 7cffae4), build/pnr/6_final.gds
-merged from the routed DEF that every draw judged (sha256 53a959c8...).
 The deck is read where the flow installs it,
 ``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc`` with FLOW_HOME=/opt/orfs/flow,
-and runs in KLayout 0.30.8.
+and runs in KLayout 0.30.8 from two scratch copies:
 
-.. list-table::
-   :header-rows: 1
+* latch-up deck: the deck's layer set-up and the two ACTIVE.LUP.1 lines,
+  flat, once over the whole die, on a copy of the five layers those lines
+  read;
+* local deck: every other rule of the deck, flat, on each window grown by
+  2 um, one KLayout job per window.
 
-   * - target
-     - does
-     - result
-   * - ``make drc_windows``
-     - counts the draws' windows, writes runs/drc_unjudged.tsv
-     - 362 of 486 judged, 124 listed
-   * - ``make drc_stock``
-     - flow's gcd to GDS, the kit's vias and cells to GDS, stand-in over
-       all of their windows, writes runs/drc_stock_rules.tsv,
-       drc_stock_vias.tsv and drc_stock_cells.tsv
-     - 281 markers of 7 rules (gcd), 2 of 2 (vias), 109 of 9 (cells),
-       73 s with 8 jobs
-   * - ``make drc_standin``
-     - stand-in over the 124 listed windows, report in
-       build/checks/drc_standin.rpt
-     - FAIL: 124 of 124 windows judged, 5 rules outside the gcd list,
-       3 outside all three lists, 3027 s
-   * - ``make drc_standin_bad``
-     - plants a spacing error in window 12,12 of a copy
-     - rejected on M5.S.1 in 12,12, 55 s
+The latch-up deck grows the transistors by 1 um and then by 29 um, where
+the deck grows them by 30 um in one step. The result is the same, and the
+merge over the whole die takes about 1.5 minutes, where the one-step merge
+had not finished after 13 minutes (record "DRC of the whole die"). This is
+the only change to a rule's text. The other edits are the mode and the
+thread count. Every job runs on one thread (the deck asks for 8), with 6
+jobs at a time (``DRC_STANDIN_JOBS``), the latch-up job among them.
 
-The seed-0 draw is that of the whole sign-off run, build/signoff/dia,
-whose 98 windows give the figures of the earlier record seed by seed (98,
-167, 213 ... 362).
+The deck's own mode is deep. The cuts are flat, so deep mode only adds
+its overhead there. On window 0,6 of release 1.1 the local deck took 58 s
+deep and 48 s flat, with the same 2,798 markers in its report. The local
+deck therefore runs flat too.
+
+The latch-up job is started first, and each window's job as soon as its
+cut is written, so cutting and checking overlap. A window counts as judged
+only when its own job and the latch-up job both end with a report that
+the script can read. A deck that ends otherwise, or runs past
+``DRC_STANDIN_TIMEOUT`` (900 s), fails the run and names the window.
 
 Halo and cut edges
 ------------------
 
-Each window is clipped out of the GDS with a halo and checked on its own.
-The halo must cover the reach of every rule across the window's edge.
+The halo of a window's cut must cover the reach of every rule of the local
+deck across the window's edge.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +56,7 @@ The halo must cover the reach of every rule across the window's edge.
      - note
    * - ACTIVE.LUP.1
      - 30 um
-     - a transistor needs a substrate tap within 30 um
+     - not cut: runs over the whole die
    * - M8.W.5, M9.W.5
      - 2 um
      - two shrinks of 1 um
@@ -80,28 +71,18 @@ The halo must cover the reach of every rule across the window's edge.
      - a notch inside one active shape, and the largest merged active
        shape of the GDS is 1.96 um
 
-The latch-up rule is the longest, so it runs on each window grown by
-30 um. The other rules reach 2 um at most and run on the window grown by
-2 um. Running the installed deck whole on a 30 um halo was too slow: on
-window 3,10 the two ACTIVE.LUP.1 lines took 771 s and 848 s in the deck's
-deep mode (the merge of about 18,000 squares of 60 um per line), and the
-whole deck flat took 1225 s. The scratch copies of the deck are therefore:
+Clipping a cut makes new edges only on the cut's border, 2 um away from
+the window, and no rule of the local deck carries a marker that far back.
+A marker counts for a window only when it touches the window box itself,
+and a marker on the border between two windows counts once. Markers that
+lie in the halo alone belong to a neighbour. The cuts are flattened,
+because KLayout reports a marker inside a cell at one sample placement of
+the cell and not at every instance.
 
-* local deck: the installed deck without the ACTIVE.LUP.1 lines, deep mode;
-* latch-up deck: the deck's layer set-up and the ACTIVE.LUP.1 lines alone,
-  flat mode, on a cut of the five layers those lines read.
-
-Both run on one thread a job (the deck asks for 8), with 4 jobs at a time
-(``DRC_JOBS``). On window 3,10 the pair took 154 s and 12 s. The rules
-themselves are not changed.
-
-Clipping a cut makes new edges only on the cut's border, a halo away from
-the window, and no rule carries a marker that far back. A marker counts
-for a window only when it touches the window box itself. Markers that lie
-in the halo alone belong to a neighbour, which sign-off or another cut
-judges, or they are artefacts of the clip. The cuts are flattened, because
-KLayout reports a marker inside a cell at one sample placement of the cell
-and not at every instance.
+Until release 1.0.3 the latch-up deck ran on each listed window grown by
+30 um, and those cuts took 87 % of the run (9,966 s of job time on
+release 1.0.3). A single latch-up run over the whole die now costs about
+90 s of one job.
 
 Pins
 ----
@@ -188,215 +169,174 @@ is installed:
 The kit's own VIA78 has a V7 of 32 nm inside an M8 of 40 nm, the minimum
 width of M8, so every V7 that the router places breaks V7.M8.AUX.2, on a
 wire as on a strap. A lone SDFHx1_ASAP7_75t_R breaks M1.S.2. The stand-in
-admits the union of the three lists, 16 rules.
+admits the union of the three lists, 14 rules.
 
-Results
--------
+Release 1.1
+-----------
 
-All 124 windows ran both decks and their reports were read. The run took
-3027 s wall: 154 s of cutting, then 9958 s of latch-up jobs and 1424 s of
-local jobs on 4 jobs. ACTIVE.LUP.1 gave no marker.
+``make drc_standin`` ran on the layout of release 1.1 with clock gating,
+build/pnr/6_final.gds of 21:11 (sha256 4be612b0..., 629 deck patches and
+one net routed again), read in place, with 6 jobs while sign-off runs
+shared the machine. All 486 windows and the latch-up run finished and
+their reports were read. ACTIVE.LUP.1 gave no marker over the whole die.
+
+.. code-block:: text
+
+   cuts: 486 windows and the die in .../standin/cuts after 180 s
+   slowest windows: 10,2 76 s, 10,1 75 s, 10,5 71 s, 10,6 69 s, 17,2 67 s
+   time: 2747 s wall, latch-up deck 81 s, local decks 15920 s, largest deck 2.0 GB
+   pass drc_standin: 486 of 486 windows judged, 269591 markers of 11 rules, 0 outside the 14 stock rules
+
+A window's local deck took 29 s at the median, 2 s over the bare macros
+and up to 76 s in the densest rows, and never used more than 0.5 GB. The
+latch-up job used 2.0 GB and the script itself 0.4 GB, so the run stays
+under 5 GB.
 
 .. list-table::
    :header-rows: 1
 
    * - rule
-     - stock
+     - stock list
      - markers
      - windows
-   * - GATE.S.1
-     - yes
-     - 11
-     - 1
+   * - LIG.LISD.S.7
+     - kit cells
+     - 1,060
+     - 9
    * - LIG.S.4-5
-     - yes
-     - 194
-     - 15
-   * - M4.S.5
-     - yes
-     - 64
-     - 22
-   * - V2.M3.AUX.2
-     - yes
-     - 442
+     - gcd, kit cells
+     - 16,792
+     - 331
+   * - LIG.SDT.S.8
+     - kit cells
      - 8
-   * - V4.M5.AUX.2
-     - yes
-     - 9332
-     - 124
-   * - V5.M6.AUX.2
-     - yes
-     - 5278
-     - 124
-   * - V7.M8.AUX.2
-     - no
-     - 36950
-     - 124
+     - 2
    * - M1.S.2
-     - no
-     - 203
-     - 15
-   * - M5.S.5
-     - no
-     - 152
-     - 32
-   * - M4.S.3
-     - no
-     - 1
-     - 1
-   * - M4.S.4
-     - no
-     - 1
-     - 1
-
-Against the gcd list alone the run ended:
-
-.. code-block:: text
-
-   FAIL drc_standin: 124 of 124 windows judged, 52628 markers of 11 rules,
-   37307 outside the 7 stock rules; M1.S.2 in 15 windows (...); M4.S.3 in 1
-   windows (2,8); M4.S.4 in 1 windows (2,8); M5.S.5 in 32 windows (...);
-   V7.M8.AUX.2 in 124 windows (...)
-
-The layout was not changed. The rules outside the gcd list have these
-causes:
-
-* V7.M8.AUX.2 (36,950): the V7 arrays of the power grid, 21 x 4 cuts where
-  a 1.6 um M8 strap crosses a 0.288 um M7 strap. The kit's own VIA78 breaks
-  the rule on a minimum-width M8, so no V7 can meet it. Stock material:
-  the kit's vias.
-* M1.S.2 (203, windows 1,8 2,8 4,10 4,17 6,9 6,12 6,15 6,16 12,8 16,8
-  20,3 20,10 20,11 20,13 22,3): every marker lies inside a scan flop
-  (SDFHx1 and SDFHx2), and a lone SDFHx1_ASAP7_75t_R breaks the rule.
-  Stock material: the kit's cells.
-* M5.S.5 (152, 32 windows): parallel run under 44 nm between M5 pieces on
-  adjacent tracks in the router's wiring, about half of them at the M5
-  pads of V4 and V5 vias. The stock design breaks the same rule on M4,
-  where it routes, but routes too little on M5 to break it there.
-* M4.S.3 and M4.S.4 (one marker, window 2,8, at x 29.704 um, y 87.216 to
-  87.222 um): an M4 tip to tip on adjacent tracks next to a V4 over an AO32
-  and a scan flop.
-
-With the three stock lists, 154 markers of three rules remain outside
-them: M5.S.5 (152) and the one M4 tip to tip counted under M4.S.3 and
-M4.S.4. They come from the router's wiring and can only be removed by a
-change of the routed layout, which this release does not make. The
-stand-in therefore fails, and the item stays open. The clean run of
-release 1.0.1 (commit b3d9a30, ``make signoff`` with 12 jobs, 1,729 s)
-gave the same markers:
-
-.. code-block:: text
-
-   FAIL drc_standin: 124 of 124 windows judged, 52628 markers of 11 rules, 154
-   outside the 14 stock rules; M4.S.3 in 1 windows (2,8); M4.S.4 in 1 windows
-   (2,8); M5.S.5 in 32 windows (2,8 2,14 3,12 3,13 3,14 4,10 9,9 9,11 ...)
-
-Every marker, with its box, is in the stand-in's markers.tsv in the
-scratch folder (build/drc/standin).
-
-Release 1.0.2
--------------
-
-Release 1.0.2 removes the markers above by the deck patches after fill
-(record "Deck patches of the routed layout"). The stand-in ran inside
-``make signoff`` on a clean clone of 604ac4a, on its build/pnr/6_final.gds
-(DEF e450c7dd...), with 12 jobs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - rule
-     - stock
-     - markers
-     - windows
-   * - GATE.S.1
-     - yes
-     - 11
-     - 1
-   * - LIG.S.4-5
-     - yes
-     - 194
-     - 15
-   * - M1.S.2
-     - yes
-     - 203
-     - 15
+     - kit cells
+     - 17,275
+     - 334
    * - M4.S.5
-     - yes
-     - 64
-     - 22
+     - gcd
+     - 3,254
+     - 306
+   * - V0.S.1
+     - kit cells
+     - 607
+     - 83
+   * - V1.S.4
+     - gcd, kit cells
+     - 16
+     - 3
    * - V2.M3.AUX.2
-     - yes
-     - 442
-     - 8
+     - gcd
+     - 19,471
+     - 339
    * - V4.M5.AUX.2
-     - yes
-     - 9332
-     - 124
+     - gcd
+     - 50,733
+     - 486
    * - V5.M6.AUX.2
-     - yes
-     - 5278
-     - 124
+     - gcd, kit vias
+     - 33,367
+     - 486
    * - V7.M8.AUX.2
-     - yes
-     - 36950
-     - 124
+     - kit vias
+     - 127,008
+     - 486
 
-.. code-block:: text
-
-   time: 1680 s wall, latch-up decks 11464 s, local decks 1651 s
-   pass drc_standin: 124 of 124 windows judged, 52474 markers of 8 rules, 0 outside the 14 stock rules
-
-M5.S.5, M4.S.3 and M4.S.4 are gone from the listed windows; every other
-rule has the count of release 1.0.1.
-
-Release 1.0.3
--------------
-
-Release 1.0.3 adds the via trims (record "Deck patches of the routed
-layout", section Supply via trims), none of which lies in the 124
-windows. The stand-in ran inside ``make signoff`` on a clean clone of
-8e6cad4 (DEF c07502cd...), with 12 jobs, and found the same markers by
-rule and window as on release 1.0.2:
-
-.. code-block:: text
-
-   time: 1414 s wall, latch-up decks 9966 s, local decks 1343 s
-   pass drc_standin: 124 of 124 windows judged, 52474 markers of 8 rules, 0 outside the 14 stock rules
+Four rules appear that the 124 windows of the old die never showed
+(LIG.LISD.S.7, LIG.SDT.S.8, V0.S.1 and V1.S.4). They lie in the rows of
+standard cells, which the old list hardly held, and the kit's cells break
+each of them alone. The report lists every window with its count by rule,
+and markers.tsv in the scratch folder (build/drc/standin) gives every
+marker with its box.
 
 Bad input
 ---------
 
 ``make drc_standin_bad`` copies the GDS, puts two M5 bars of 24 nm x 1 um
 20 nm apart (M5.S.1 asks 24 nm) on a free spot of window 12,12 and runs
-the stand-in on that window alone. The release GDS has no M5.S.1 marker
-there.
+the stand-in on that window alone, with the latch-up run over the whole
+die. It ran on build/pnr/6_final.gds of 22:07 and took 110 s:
 
 .. code-block:: text
 
-   planted two M5 bars 20 nm apart at (119.992,120.16;120.06,121.16) in window 12,12
-     M5.S.1 in window 12,12 at (120.016,120.16;120.016,121.16)
-     M5.S.1 in window 12,12 at (120.036,120.16;120.036,121.16)
+   planted two M5 bars 20 nm apart at (117.568,117.46;117.636,118.46) in window 12,12
+     M5.S.1 in window 12,12 at (117.592,117.46;117.592,118.46)
+     M5.S.1 in window 12,12 at (117.612,117.46;117.612,118.46)
    the DRC stand-in rejected the planted spacing error
+
+A time-out fails the run as well. With ``--timeout 5`` on window 12,12
+the latch-up job was stopped and the run ended:
+
+.. code-block:: text
+
+   problem: the ACTIVE.LUP.1 run over the die did not finish (exit time-out after 5 s, ...)
+   FAIL drc_standin: 0 of 1 windows judged, 0 markers of 0 rules, 0 outside the 14 stock rules; 1 windows not judged
+
+Releases 1.0 to 1.0.3
+---------------------
+
+On the die of release 1.0 (267.732 x 178.740 um) the stand-in ran over
+the 124 windows that no draw had judged, with the latch-up rule on each
+window grown by 30 um and the local deck in deep mode. Every run judged
+all 124 windows, and ACTIVE.LUP.1 gave no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - run
+     - wall time
+     - markers
+     - outside the stock rules
+   * - 1.0 (7cffae4)
+     - 4 jobs
+     - 3027 s
+     - 52,628 of 11 rules
+     - 154
+   * - 1.0.1 (b3d9a30)
+     - ``make signoff``, 12 jobs
+     - 1729 s
+     - 52,628 of 11 rules
+     - 154
+   * - 1.0.2 (604ac4a)
+     - ``make signoff``, 12 jobs
+     - 1680 s
+     - 52,474 of 8 rules
+     - 0
+   * - 1.0.3 (8e6cad4)
+     - ``make signoff``, 12 jobs
+     - 1414 s
+     - 52,474 of 8 rules
+     - 0
+
+The 154 markers of releases 1.0 and 1.0.1 were M5.S.5 (152, in 32
+windows), where the router's M5 pieces on adjacent tracks run side by
+side for less than 44 nm, and one M4 tip to tip in window 2,8, counted
+under M4.S.3 and M4.S.4. The deck patches after fill of release 1.0.2
+removed them (record "Deck patches of the routed layout"), and every
+other rule kept its count.
 
 Not checked
 -----------
 
+* build/pnr/6_final.gds was built again at 22:07 (sha256 76f546c3...,
+  631 deck patches), while the run above was under way. Its cuts differ
+  from those of the 21:11 layout in 354 of the 486 windows, in the cell
+  layers too, so the run above does not stand for it. Only the bad input
+  ran on it. The next ``make signoff`` runs the stand-in on it.
+* The stock lists were written by the older form of the stand-in (the
+  latch-up rule on 30 um cuts, the local deck in deep mode), and
+  ``make drc_stock`` was not run again. ACTIVE.LUP.1 is on none of them.
+* The flat local deck was compared with the deep one on window 0,6 only.
 * The macros are empty cells in the GDS, so their interiors are not
   judged, only the wiring over them and at their pins.
 * Any marker of a rule on the stock lists passes unseen, such as a real
   M4.S.5 or M1.S.2 fault. The kit cells stand alone, so their edges break
   NSELECT.W.1 and PSELECT.W.1, which cells in full rows do not, and those
-  two rules are admitted too. No such marker came in the listed windows.
-* ACTIVE.LUP.1 merges the 30 um squares of all transistors, so on the
-  full die a chain of transistors can reach a tap further than 30 um away.
-  A cut breaks such chains at its border. This can only add markers, and
-  none came.
-* The split into two decks was not compared with a single run of the whole
-  deck on a 30 um halo, since that takes over 20 minutes a window.
+  two rules are admitted too. No such marker came.
+* The split into two decks was not compared with one session of the whole
+  deck over the whole die, which did not finish in 41 minutes (record "DRC
+  of the whole die").
 * The deck's grid section is off as installed (OFFGRID is false).
-
-The run takes 50 minutes at 4 jobs, 87 % of it in the latch-up decks.
-The latch-up cuts of neighbouring windows overlap almost whole (a 70 um
-cut for a 10 um window), so one latch-up cut per run of adjacent listed
-windows, such as the nine of column 2, would cut that time about in half.

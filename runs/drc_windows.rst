@@ -96,7 +96,7 @@ the die's north edge and on the line between the fence and the clamp band.
 No seed judges every window. At the present rate the macro windows would
 take hundreds of seeds of about 18 minutes each. This is a limit of the
 check's draw, not of the layout, and it stays in signoff/pending as a
-tool row. ``make drc_windows`` writes the 124 windows never judged to
-runs/drc_unjudged.tsv, and the project's own stand-in (``make
-drc_standin``, record in "DRC stand-in over the windows sign-off never
-judged") runs the flow's deck over exactly those.
+tool row. The project's own stand-in (``make drc_standin``, record in "DRC
+stand-in over every window") therefore runs the flow's deck over all
+windows of the die, whichever of them the draws have judged, and
+``make drc_windows`` only counts and prints the windows judged.

@@ -2,9 +2,10 @@
 whole die.
 
 Sign-off's drc check and the own stand-in judge the die window by window.
-The deck patches of the final stage change only M4 and M5, so this check
-runs every rule of the installed deck that names M4, M5 or their vias (V3
-to M4, V4, V5 to M5) on the whole GDS at once, flat. The scratch deck is
+The deck patches of the final stage change only M4 and M5, and the via
+trims only V3 and V4 cuts, so this check runs every rule of the installed
+deck of M4, M5 and their vias (every rule of V3 and V4, and those of V5
+against M5) on the whole GDS at once, flat. The scratch deck is
 the installed deck's set-up up to its DRC section, then only the lines of
 that section that output such a rule, with the definitions they use.
 Pins are copied to the drawing datatype first, as in the stand-in.
@@ -29,7 +30,7 @@ import klayout.rdb as rdb
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from drc_standin import Failure, merge_pins, read_layout, read_stock_rules, rule_of  # noqa: E402
 
-PREFIXES = ("M4.", "M5.", "V3.M4.", "V4.", "V5.M5.")
+PREFIXES = ("M4.", "M5.", "V3.", "V4.", "V5.M5.")
 
 
 def output_name(name, description):

@@ -5,6 +5,7 @@ import math
 import os
 import pathlib
 import re
+import resource
 import shutil
 import subprocess
 import sys
@@ -16,9 +17,10 @@ import klayout.rdb as rdb
 WINDOW_UM = 10.0
 
 # ACTIVE.LUP.1 wants a substrate tap within 30 um of every transistor, the
-# longest reach of the deck, so that rule runs on each window grown by 30 um.
-LATCH_UP_HALO_UM = 30.0
+# longest reach of the deck, so that rule runs once on the whole die.
 LATCH_UP_RULE = "ACTIVE.LUP.1"
+LATCH_UP_GROWTH = ".sized(30.um)."
+LATCH_UP_STEPS = ".sized(1.um).sized(29.um)."
 
 # No other rule looks further than the 2 um shrink of M8.W.5 and M9.W.5.
 LOCAL_HALO_UM = 2.0
@@ -46,40 +48,6 @@ def window_box(box, columns, lines, column, line):
     return db.DBox(left, bottom, left + width, bottom + height)
 
 
-def read_windows(path, box, columns, lines):
-    if not path.is_file():
-        raise Failure(f"no window list {path}")
-    windows, header = {}, False
-    for number, text in enumerate(path.read_text().splitlines(), 1):
-        if not text.strip() or text.startswith("#"):
-            continue
-        fields = text.split("\t")
-        if fields == ["column", "line", "left", "bottom", "right", "top"] and not header:
-            header = True
-            continue
-        try:
-            if len(fields) != 6:
-                raise ValueError
-            column, line = int(fields[0]), int(fields[1])
-            listed = db.DBox(*(float(field) for field in fields[2:]))
-        except ValueError:
-            raise Failure(f"{path} line {number} is not understood: {text!r}")
-        if not (0 <= column < columns and 0 <= line < lines):
-            raise Failure(f"{path} line {number}: window {column},{line} is off the {columns} x {lines} grid")
-        expected = window_box(box, columns, lines, column, line)
-        if any(abs(a - b) > 0.002 for a, b in zip((listed.left, listed.bottom, listed.right, listed.top),
-                                                     (expected.left, expected.bottom, expected.right, expected.top))):
-            raise Failure(f"{path} line {number}: window {column},{line} is {listed}, the GDS gives {expected}")
-        if (column, line) in windows:
-            raise Failure(f"{path} line {number}: window {column},{line} is listed twice")
-        windows[(column, line)] = expected
-    if not header:
-        raise Failure(f"{path} has no header line")
-    if not windows:
-        raise Failure(f"{path} lists no window")
-    return windows
-
-
 def read_stock_rules(path):
     if not path.is_file():
         raise Failure(f"no stock rule list {path}")
@@ -98,10 +66,19 @@ def read_stock_rules(path):
 
 # SCRATCH DECKS
 # The local deck is the installed deck less the latch-up rule, the latch-up
-# deck its layer set-up and that rule alone. Both run on one thread a job.
-# The latch-up deck runs flat, because in deep mode the merge of the 30 um
-# squares took 13 minutes a window against 71 s flat.
-def scratch_decks(deck, folder):
+# deck its layer set-up and that rule alone. The latch-up deck runs flat,
+# because in deep mode the merge of the 30 um squares took 13 minutes a
+# window against 71 s flat. In deep mode KLayout reports a marker inside a
+# cell once, at a sample placement, so flat_markers flattens each output of
+# the local deck to place its markers at every instance.
+# On the whole die the merge of the 235,000 squares of 60 um that the
+# latch-up rule grows did not finish in 13 minutes, so stepped_latch_up grows
+# the transistors by 1 um first, which merges them into a few hundred
+# shapes, and then by 29 um. Growth by squares adds up, so the result is the
+# same. On a flat cut the deep mode only adds its own overhead, and
+# flat_local runs the local deck flat: 48 s against 58 s on window 0,6 of
+# release 1.1, with the same 2,798 markers.
+def scratch_decks(deck, folder, threads=1, flat_markers=False, stepped_latch_up=False, flat_local=False):
     if not deck.is_file():
         raise Failure(f"no DRC deck {deck}")
     lines = deck.read_text().split("\n")
@@ -114,7 +91,7 @@ def scratch_decks(deck, folder):
             raise Failure(f"{deck}: expected one line matching {pattern}, found {len(found)}")
         return found[0]
 
-    threads = only(r"threads\(\d+\)")
+    thread_line = only(r"threads\(\d+\)")
     deep = only(r"deep")
     section = only(r'info\("DRC section"\)')
     end = only(r"</text>")
@@ -125,7 +102,16 @@ def scratch_decks(deck, folder):
         raise Failure(f"{deck} takes no in_gds and report_file")
 
     edited = list(lines)
-    edited[threads] = "threads(1)" + ending
+    edited[thread_line] = f"threads({threads})" + ending
+    if flat_markers:
+        for index in set(range(section, end)) - set(latch_up):
+            edited[index] = edited[index].replace(".output(", ".dup.flatten.output(")
+    if stepped_latch_up:
+        for index in latch_up:
+            if LATCH_UP_GROWTH not in edited[index]:
+                raise Failure(f"{deck}: {LATCH_UP_RULE} does not grow by {LATCH_UP_GROWTH}")
+            edited[index] = edited[index].replace(LATCH_UP_GROWTH, LATCH_UP_STEPS)
+    edited[deep] = ("flat" if flat_local else "deep") + ending
     local = [line for index, line in enumerate(edited) if index not in latch_up]
     edited[deep] = "flat" + ending
     latch = edited[:section + 1] + [edited[index] for index in latch_up] + edited[end:]
@@ -176,6 +162,18 @@ def merge_pins(layout, top):
     return shapes, bare
 
 
+def save_options(layout, cell, layers):
+    options = db.SaveLayoutOptions()
+    options.select_cell(cell.cell_index())
+    if layers is not None:
+        options.deselect_all_layers()
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if (info.layer, info.datatype) in layers:
+                options.add_layer(index, info)
+    return options
+
+
 # Cuts are flat, because KLayout reports a marker inside a cell at one
 # sample placement, not at every instance.
 def write_cut(layout, top, box, path, layers):
@@ -183,16 +181,12 @@ def write_cut(layout, top, box, path, layers):
     if not isinstance(cut, db.Cell):
         cut = layout.cell(cut)
     cut.flatten(-1, True)
-    options = db.SaveLayoutOptions()
-    options.select_cell(cut.cell_index())
-    if layers is not None:
-        options.deselect_all_layers()
-        for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            if (info.layer, info.datatype) in layers:
-                options.add_layer(index, info)
-    layout.write(str(path), options)
+    layout.write(str(path), save_options(layout, cut, layers))
     cut.prune_cell()
+
+
+def write_die(layout, top, path, layers):
+    layout.write(str(path), save_options(layout, top, layers))
 
 
 # JOBS
@@ -239,8 +233,9 @@ def marker_region(value, dbu):
     return None
 
 
-def read_markers(report, window, dbu):
-    """Markers that touch the window itself, as (rule, description, key, box)."""
+def read_markers(report, windows, spacing, dbu):
+    """Markers that touch one of the windows, as (window, rule, description,
+    key, box), once for every such window."""
     if not report.is_file():
         raise Failure(f"no report {report}")
     database = rdb.ReportDatabase("")
@@ -248,8 +243,9 @@ def read_markers(report, window, dbu):
         database.load(str(report))
     except RuntimeError as error:
         raise Failure(f"{report} cannot be read: {error}")
+    box, columns, lines = spacing
+    width, height = box.width() / columns, box.height() / lines
     top = database.top_cell_name
-    area = db.Region(window.to_itype(dbu))
     markers = []
     for item in database.each_item():
         cell = database.cell_by_id(item.cell_id())
@@ -259,16 +255,27 @@ def read_markers(report, window, dbu):
         values = list(item.each_value())
         if not values:
             raise Failure(f"{report}: a marker of {rule} has no shape")
-        touches, key, bounds = False, [], db.DBox()
+        shapes, key, bounds = [], [], db.DBox()
         for value in values:
             shape = marker_region(value, dbu)
             if shape is None:
                 raise Failure(f"{report}: a marker of {rule} is not a shape: {value}")
-            touches = touches or not shape.interacting(area).is_empty()
+            shapes.append(shape)
             bounds += shape.bbox().to_dtype(dbu)
             key.append(str(value))
-        if touches:
-            markers.append((rule, description, (rule, tuple(key)), bounds))
+
+        # A marker on a window's border touches both windows.
+        first_column = max(0, math.floor((bounds.left - box.left) / width - 1e-6))
+        last_column = min(columns - 1, math.floor((bounds.right - box.left) / width + 1e-6))
+        first_line = max(0, math.floor((bounds.bottom - box.bottom) / height - 1e-6))
+        last_line = min(lines - 1, math.floor((bounds.top - box.bottom) / height + 1e-6))
+        candidates = [(column, line) for column in range(first_column, last_column + 1)
+                      for line in range(first_line, last_line + 1) if (column, line) in windows]
+        for window in candidates:
+            area = db.Region(windows[window].to_itype(dbu))
+            if len(candidates) == 1 and first_column == last_column and first_line == last_line \
+                    or any(not shape.interacting(area).is_empty() for shape in shapes):
+                markers.append((window, rule, description, (rule, tuple(key)), bounds))
     return markers
 
 
@@ -277,21 +284,87 @@ def name(window):
     return f"{window[0]},{window[1]}"
 
 
+def report_markers(markers, windows, stock, listing):
+    """Print the markers by rule and by window and list each one with its box.
+    Returns the count and description of each rule and the markers outside
+    the stock rules."""
+    unique = {}
+    by_rule, by_window, descriptions = collections.defaultdict(set), collections.defaultdict(collections.Counter), {}
+    for window, rule, description, key, bounds in markers:
+        unique.setdefault(key, (rule, window, bounds))
+        by_rule[rule].add(window)
+        by_window[window][rule] += 1
+        descriptions[rule] = description
+    counts = collections.Counter(rule for rule, _, _ in unique.values())
+
+    print()
+    print("markers by rule (each marker once; stock: broken by stock material too):")
+    print(f"  {'rule':24} {'stock':5} {'markers':>7} {'windows':>7}  description")
+    for rule in sorted(counts):
+        kind = "" if stock is None else ("yes" if rule in stock else "NO")
+        print(f"  {rule:24} {kind:5} {counts[rule]:7} {len(by_rule[rule]):7}  {descriptions[rule]}")
+    print("markers by window (column,line):")
+    for window in sorted(windows):
+        rules = by_window.get(window, {})
+        text = ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items()))
+        print(f"  {name(window):6} {sum(rules.values()):6}  {text}")
+
+    foreign = [] if stock is None else sorted((rule, window, (bounds.left, bounds.bottom), str(bounds))
+                                              for rule, window, bounds in unique.values() if rule not in stock)
+    with open(listing, "w") as table:
+        table.write("rule\tstock\twindow\tbox_um\n")
+        for rule, window, bounds in sorted(unique.values(), key=lambda marker: (marker[0], marker[1])):
+            table.write(f"{rule}\t{'' if stock is None else ('yes' if rule in stock else 'no')}\t{name(window)}\t{bounds}\n")
+    if foreign:
+        print(f"markers of rules outside the stock lists (box in um; every marker in {listing}):")
+        shown = collections.Counter()
+        for rule, window, _, bounds in foreign:
+            shown[rule] += 1
+            if shown[rule] <= FOREIGN_SHOWN:
+                print(f"  {rule} in window {name(window)} at {bounds}")
+        for rule, count in sorted(shown.items()):
+            if count > FOREIGN_SHOWN:
+                print(f"  {rule}: {count - FOREIGN_SHOWN} more")
+    return counts, descriptions, foreign
+
+
+def verdict(check, summary, reasons, foreign):
+    reasons = list(reasons)
+    for rule in sorted({rule for rule, *_ in foreign}):
+        places = sorted({window for other, window, *_ in foreign if other == rule})
+        reasons.append(f"{rule} in {len(places)} windows ({' '.join(map(name, places[:8]))}"
+                       f"{' ...' if len(places) > 8 else ''})")
+    if reasons:
+        print(f"FAIL {check}: {summary}; " + "; ".join(reasons))
+        return 1
+    print(f"pass {check}: {summary}")
+    return 0
+
+
+def run(main, check):
+    """A failure that stops the run is the check's verdict too."""
+    try:
+        sys.exit(main())
+    except Failure as error:
+        print(f"FAIL {check}: {error}")
+        sys.exit(1)
+    except Exception as error:
+        print(f"FAIL {check}: stopped on {type(error).__name__}: {error}")
+        raise
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True, type=pathlib.Path)
     parser.add_argument("--deck", type=pathlib.Path,
                         default=pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/drc/asap7.lydrc")
-    choice = parser.add_mutually_exclusive_group(required=True)
-    choice.add_argument("--windows", type=pathlib.Path, help="list of windows (drc_windows.py --unjudged)")
-    choice.add_argument("--all-windows", action="store_true", help="every window of the die")
-    parser.add_argument("--only", help="run only this listed window, COLUMN,LINE")
+    parser.add_argument("--only", help="judge only this window, COLUMN,LINE")
     parser.add_argument("--stock-rules", type=pathlib.Path, nargs="+", help="lists of rules that stock blocks break")
     parser.add_argument("--source", default="the flow's gcd design", help="what the GDS is, for the header of --write-rules")
     parser.add_argument("--write-rules", type=pathlib.Path, help="write the rules broken here as the stock list")
     parser.add_argument("--scratch", required=True, type=pathlib.Path)
-    parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds a deck may run on one window")
+    parser.add_argument("--jobs", type=int, default=4, help="KLayout jobs at a time, the latch-up job among them")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds a deck may run on one window or the die")
     parser.add_argument("--klayout", default="klayout")
     arguments = parser.parse_args()
 
@@ -308,111 +381,81 @@ def main():
         raise Failure(f"{arguments.klayout} is not on PATH")
 
     shutil.rmtree(arguments.scratch / "cuts", ignore_errors=True)
-    decks = scratch_decks(arguments.deck, arguments.scratch)
+    decks = scratch_decks(arguments.deck, arguments.scratch, stepped_latch_up=True, flat_local=True)
     print(f"deck: {arguments.deck}")
 
+    # WINDOWS
     layout, top = read_layout(arguments.gds)
     box, columns, lines = grid(top)
     print(f"gds: {arguments.gds}, top cell {top.name}, die {box.width():.3f} x {box.height():.3f} um, "
           f"{columns} x {lines} windows of {box.width() / columns:.3f} x {box.height() / lines:.3f} um")
-    if arguments.all_windows:
-        windows = {(column, line): window_box(box, columns, lines, column, line)
-                   for column in range(columns) for line in range(lines)}
-        print(f"windows: all {len(windows)} of the die")
-    else:
-        windows = read_windows(arguments.windows, box, columns, lines)
-        print(f"windows: {len(windows)} from {arguments.windows}")
+    windows = {(column, line): window_box(box, columns, lines, column, line)
+               for column in range(columns) for line in range(lines)}
     if arguments.only:
         wanted = tuple(int(number) for number in arguments.only.split(",") if number.isdigit())
         if wanted not in windows:
-            raise Failure(f"window {arguments.only} is not in the list")
+            raise Failure(f"window {arguments.only} is not on the {columns} x {lines} grid")
         windows = {wanted: windows[wanted]}
         print(f"windows: only {arguments.only}")
+    else:
+        print(f"windows: all {len(windows)} of the die")
 
     pins, bare = merge_pins(layout, top)
     print(f"pins: {pins} pin shapes copied to datatype 0, {bare} of them not covered by drawn metal")
-    print(f"halo: {LATCH_UP_HALO_UM:g} um for {LATCH_UP_RULE} (flat), {LOCAL_HALO_UM:g} um for every other rule (deep)")
-
-    # CUTS
-    cuts = arguments.scratch / "cuts"
-    cuts.mkdir()
-    jobs = []
-    for window, area in sorted(windows.items()):
-        for kind, halo in (("latch_up", LATCH_UP_HALO_UM), ("local", LOCAL_HALO_UM)):
-            stem = cuts / f"w{window[0]}_{window[1]}_{kind}"
-            write_cut(layout, top, area.enlarged(halo, halo), stem.with_suffix(".gds"), decks[kind][1])
-            jobs.append((window, kind, stem))
-    print(f"cuts: {len(jobs)} in {cuts} after {time.time() - started:.0f} s, {arguments.jobs} jobs")
+    print(f"decks: {LATCH_UP_RULE} flat on the whole die, grown in two steps; every other rule flat "
+          f"on each window grown by {LOCAL_HALO_UM:g} um; one thread a job, {arguments.jobs} jobs")
 
     # RUNS
-    results = {}
+    # The latch-up job goes first, since it is the longest, and each window
+    # is submitted as soon as its cut is written.
+    cuts = arguments.scratch / "cuts"
+    cuts.mkdir()
+    futures = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run_deck, klayout, decks[kind][0], stem.with_suffix(".gds"), stem.with_suffix(".lyrdb"),
-                               stem.with_suffix(".log"), arguments.timeout): (window, kind, stem)
-                   for window, kind, stem in jobs}
+        def submit(key, deck, stem):
+            futures[pool.submit(run_deck, klayout, deck, stem.with_suffix(".gds"), stem.with_suffix(".lyrdb"),
+                                stem.with_suffix(".log"), arguments.timeout)] = (key, stem)
+
+        stem = cuts / "die_latch_up"
+        write_die(layout, top, stem.with_suffix(".gds"), decks["latch_up"][1])
+        submit("latch_up", decks["latch_up"][0], stem)
+        for window, area in sorted(windows.items()):
+            stem = cuts / f"w{window[0]}_{window[1]}_local"
+            write_cut(layout, top, area.enlarged(LOCAL_HALO_UM, LOCAL_HALO_UM), stem.with_suffix(".gds"), None)
+            submit(window, decks["local"][0], stem)
+        print(f"cuts: {len(windows)} windows and the die in {cuts} after {time.time() - started:.0f} s")
+        results = {}
         for future in concurrent.futures.as_completed(futures):
-            window, kind, stem = futures[future]
-            results[(window, kind)] = (stem, *future.result())
+            key, stem = futures[future]
+            results[key] = (stem, *future.result())
+    memory = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024 ** 2
 
     # MARKERS
-    problems, markers, seconds, failed = [], [], collections.Counter(), set()
-    for (window, kind), (stem, status, elapsed) in sorted(results.items()):
-        seconds[kind] += elapsed
+    spacing = (box, columns, lines)
+    problems, markers, failed = [], [], set()
+    for key, (stem, status, elapsed) in sorted(results.items(), key=lambda result: str(result[0])):
         log = stem.with_suffix(".log")
+        judged = windows if key == "latch_up" else {key: windows[key]}
+        where = f"the {LATCH_UP_RULE} run over the die" if key == "latch_up" else f"window {name(key)}"
         if status != 0 or "Total elapsed" not in log.read_text(errors="replace"):
-            problems.append(f"window {name(window)} did not run its {kind} deck (exit {status}, log {log})")
-            failed.add(window)
+            problems.append(f"{where} did not finish (exit {status}, log {log})")
+            failed |= set(judged)
             continue
         try:
-            markers += [(window, *marker) for marker in read_markers(stem.with_suffix(".lyrdb"), windows[window], layout.dbu)]
+            markers += read_markers(stem.with_suffix(".lyrdb"), judged, spacing, layout.dbu)
         except Failure as error:
-            problems.append(f"window {name(window)}: {error}")
-            failed.add(window)
+            problems.append(f"{where}: {error}")
+            failed |= set(judged)
     judged = set(windows) - failed
 
-    unique = {}
-    by_rule, by_window, descriptions = collections.defaultdict(set), collections.defaultdict(collections.Counter), {}
-    for window, rule, description, key, bounds in markers:
-        unique.setdefault(key, (rule, window, bounds))
-        by_rule[rule].add(window)
-        by_window[window][rule] += 1
-        descriptions[rule] = description
-    counts = collections.Counter(rule for rule, _, _ in unique.values())
-
-    print()
-    print("markers by rule (each marker once; stock: broken by the stock design too):")
-    print(f"  {'rule':24} {'stock':5} {'markers':>7} {'windows':>7}  description")
-    for rule in sorted(counts):
-        kind = "" if stock is None else ("yes" if rule in stock else "NO")
-        print(f"  {rule:24} {kind:5} {counts[rule]:7} {len(by_rule[rule]):7}  {descriptions[rule]}")
-    print("markers by window (column,line):")
-    for window in sorted(windows):
-        rules = by_window.get(window, {})
-        listing = ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items()))
-        print(f"  {name(window):6} {sum(rules.values()):6}  {listing}")
-
-    foreign = [] if stock is None else sorted((rule, window, (bounds.left, bounds.bottom), str(bounds))
-                                              for rule, window, bounds in unique.values() if rule not in stock)
-    listing = arguments.scratch / "markers.tsv"
-    with open(listing, "w") as table:
-        table.write("rule\tstock\twindow\tbox_um\n")
-        for rule, window, bounds in sorted(unique.values(), key=lambda marker: (marker[0], marker[1])):
-            table.write(f"{rule}\t{'' if stock is None else ('yes' if rule in stock else 'no')}\t{name(window)}\t{bounds}\n")
-    if foreign:
-        print(f"markers of rules that the stock design does not break (box in um; every marker in {listing}):")
-        shown = collections.Counter()
-        for rule, window, _, bounds in foreign:
-            shown[rule] += 1
-            if shown[rule] <= FOREIGN_SHOWN:
-                print(f"  {rule} in window {name(window)} at {bounds}")
-        for rule, count in sorted(shown.items()):
-            if count > FOREIGN_SHOWN:
-                print(f"  {rule}: {count - FOREIGN_SHOWN} more")
+    counts, descriptions, foreign = report_markers(markers, windows, stock, arguments.scratch / "markers.tsv")
     for problem in problems:
         print(f"problem: {problem}")
 
-    print(f"time: {time.time() - started:.0f} s wall, latch-up decks {seconds['latch_up']:.0f} s, "
-          f"local decks {seconds['local']:.0f} s")
+    local = sorted(((elapsed, key) for key, (_, _, elapsed) in results.items() if key != "latch_up"), reverse=True)
+    print("slowest windows: " + ", ".join(f"{name(key)} {elapsed:.0f} s" for elapsed, key in local[:5]))
+    print(f"time: {time.time() - started:.0f} s wall, latch-up deck {results['latch_up'][2]:.0f} s, "
+          f"local decks {sum(elapsed for elapsed, _ in local):.0f} s, largest deck {memory:.1f} GB")
     if arguments.write_rules and not problems:
         with open(arguments.write_rules, "w") as table:
             table.write(f"# generated by make drc_stock (scripts/drc_standin.py) from every window of {arguments.gds.name} "
@@ -422,26 +465,11 @@ def main():
                 table.write(f"{rule}\t{counts[rule]}\t{descriptions[rule]}\n")
         print(f"wrote {len(counts)} rules to {arguments.write_rules}")
 
-    summary = (f"{len(judged)} of {len(windows)} windows judged, {len(unique)} markers of {len(counts)} rules"
+    summary = (f"{len(judged)} of {len(windows)} windows judged, {sum(counts.values())} markers of {len(counts)} rules"
                + ("" if stock is None else f", {len(foreign)} outside the {len(stock)} stock rules"))
-    if problems or foreign or len(judged) != len(windows):
-        reasons = [f"{len(failed)} windows did not run or could not be read"] if problems else []
-        for rule in sorted({rule for rule, *_ in foreign}):
-            places = sorted({window for other, window, *_ in foreign if other == rule})
-            reasons.append(f"{rule} in {len(places)} windows ({' '.join(map(name, places[:8]))}"
-                           f"{' ...' if len(places) > 8 else ''})")
-        print(f"FAIL drc_standin: {summary}; " + "; ".join(reasons))
-        return 1
-    print(f"pass drc_standin: {summary}")
-    return 0
+    reasons = [f"{len(failed)} windows not judged"] if problems else []
+    return verdict("drc_standin", summary, reasons, foreign)
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Failure as error:
-        print(f"FAIL drc_standin: {error}")
-        sys.exit(1)
-    except Exception as error:
-        print(f"FAIL drc_standin: stopped on {type(error).__name__}: {error}")
-        raise
+    run(main, "drc_standin")
