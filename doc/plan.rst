@@ -321,8 +321,12 @@ setting is 128 to 160 entries.
    * - synthesized cells at 128 entries, 24 tracker entries and the LRU
        bits in flops (final RTL)
      - 75,435 (16,810 flops)
-   * - placed cells after clock tree, repair and routing (final layout)
+   * - placed cells after clock tree, repair and routing (release 1.0)
      - 85,597 logic cells, with 10,095 taps besides
+   * - synthesized cells with clock gating (release 1.1)
+     - 62,376 (16,810 flops, 333 inferred clock gates)
+   * - placed cells after clock tree, repair and routing (release 1.1)
+     - 75,386 logic cells, with 10,005 taps besides
 
 The first synthesis (SS, 1111 ps) came out well above the estimate. The bank
 queues are 23,900 cells against 11,000 (20 entries of 63 bits each, 5,040
@@ -335,6 +339,14 @@ Each filter costs about 46 cells an entry, so 128 more entries would add
 about 11,800 cells and buy nothing but fewer broadcasts while victims are
 queued.
 
+Release 1.0 clocked every flop but the region's from one free clock, so
+each enable became a hold multiplexer on every bit it held: 11,844 flops
+behind 1,201 enables, and 6,015 of them in the bank queues alone
+(runs/power_baseline.rst). Release 1.1 turns the enables of four bits or
+more into clock gates in synthesis. The bank queues fall from 25,349 to
+17,826 synthesized cells, the block from 75,447 to 62,376, and the placed
+count from 85,597 to 75,386 logic cells. The RTL is the same.
+
 Die and utilization
 ~~~~~~~~~~~~~~~~~~~
 
@@ -346,6 +358,11 @@ and the rest of that figure is an allowance for halos. The core is then
 21,300 / 0.54, about 39,500 um2, or near 243 x 162 um. The floorplan script
 computes the core from the synthesized cell area and the macro outlines, so
 these figures move with the first synthesis.
+
+Release 1.1 keeps the rule on its gated netlist: 11,039 um2 of cells at
+their scan size and 12,359 um2 of macros give a core of 257.96 x 170.37 um
+and a die of 262.28 x 174.69 um (45,817 um2, 1.501:1), against 267.73 x
+178.74 um (47,854 um2) for release 1.0.
 
 The region holds four bank pairs side by side. A pair is two 16.72 um SRAMs
 around a 12 um channel, 45.4 um wide. Four pairs take 182 um, and the region
@@ -494,6 +511,29 @@ Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in all modes.
   after clock tree synthesis, because the stock macro tree clocks them early.
 - Clock wires run on M5 to M7, with LVT or SLVT buffers. SLVT cells must
   stay at most 28% of all cells.
+- Synthesis infers clock gates (``ICGx4_ASAP7_75t_R``) for every enable
+  that holds at least 4 bits, with at most 32 bits behind one gate: 333
+  gates for 9,437 bits, 56 of the gates and 1,360 of the bits in the region.
+  A gate costs about three hold multiplexers of area, so smaller sets keep
+  their multiplexers. A bank queue entry of 63 bits takes two gates. The
+  gate drives the root buffer of its branch, which the x1 gate took 57 ps
+  to do at the slow corner, so the x4 gate is used. The synchronizers and the power sequencer get no
+  gate. A synchronizer must see every edge, and the sequencer drives the
+  clamps and the region's clock enable and reset through every power state.
+  The filter counters and the tracker's mask merge hold no enable, so they
+  stay on the free clock.
+- A gate in the region sits behind the region's own gate, inside the fence
+  and on ``VDD_DIR``. An always-on gate sits outside it, on ``VDD``, and its
+  enable never comes from a region output but through a clamp. The floorplan
+  check's ``clock_gates`` item holds the layout to this.
+- The tree is built through the gates. The flops behind one gate lie spread
+  over their unit, so the tree's clusters may span 100 um, which gives each
+  gate one or two leaves instead of a branch three buffers deep. That took
+  the insertion at the slow corner from 378 to 327 ps.
+- The constraints bound the clock crossings from clock to clock in the
+  functional modes. Crossing ends at every ``clk`` register would put every
+  path within ``clk`` under an exception, and synthesis gates no enable on
+  such a path.
 - The crossings are the APB bridge (a four-phase handshake with two-flop
   synchronizers each way), the two-flop synchronizer of ``pm_sleep_req`` and
   the reset synchronizers. The constraints give each crossing a bounded
@@ -674,11 +714,17 @@ Test
 - The 16,802 scan flops of the 128-entry filter build (first estimate
   14,000) are stitched by location after global placement into 28 chains of
   at most 700 flops. The always-on ``clk`` flops need 21 chains and the
-  ``apb_pclk`` flops one. The region's 2,536 flops take six chains of about
-  420, so a region chain never sets the shift length. No chain
+  ``apb_pclk`` flops one. The region's 2,536 flops take four chains of
+  about 634, the fewest that hold them (release 1.0 built six). No chain
   mixes region flops with always-on flops or ``clk`` flops with ``apb_pclk``
   flops. The reset synchronizer flops stay out of the chains.
-- ``scan_en`` gets a buffer tree.
+- ``scan_en`` gets a buffer tree. It also drives the test enable of every
+  inferred clock gate, so that shift clocks every flop whatever the
+  functional enables hold. In capture (``scan_en`` low, ``test_mode``
+  high) the gates follow their functional enables, so the enable logic is
+  tested like other logic. ``test_mode`` would hold every gate open in
+  capture too and leave the enables untested. The region's own gate stays
+  on ``test_mode``, which also opens the clamps.
 - A March C- engine tests each macro pair, started and read through APB
   (Trondheim-DIA interface specification, section Memory test). March C- makes
   10 accesses a word, which is 2,560 cycles for a bank pair and 1,280 for a

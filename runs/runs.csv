@@ -16,3 +16,15 @@ final_cts,5a88ffb,4_cts,2.8,0.0,14.7,n/a,n/a,13089.7
 final_global_route,5a88ffb,5_global_route,35.4,0.0,0.8,0,n/a,13089.7
 final_route,5a88ffb,5_route,65.4,0.0,14.9,0,0,13134.9
 final_final,5a88ffb,6_final,91.8,0.0,10.9,0,0,13134.9
+gated_x1_place,4897b28,3_detail_place,22.0,0.0,5.2,n/a,n/a,11604.6
+gated_x1_cts,4897b28,4_cts,47.0,0.0,7.2,n/a,n/a,12366.0
+gated_x1_global_route,4897b28,5_global_route,36.5,0.0,-7.9,0,n/a,12366.0
+gated_x1_route,4897b28,5_route,36.1,0.0,14.8,0,0,12582.5
+tree_clusters_global_route,trial,5_global_route,38.9,0.0,-4.3,0,n/a,12135.5
+tree_clusters_route,trial,5_route,97.5,0.0,14.9,0,0,12269.3
+gated_place,37e7e1c,3_detail_place,-24.0,-32.9,-5.4,n/a,n/a,11616.6
+gated_cts,37e7e1c,4_cts,5.0,0.0,11.0,n/a,n/a,12112.9
+gated_global_route,37e7e1c,5_global_route,16.5,0.0,-7.4,0,n/a,12112.9
+gated_route,37e7e1c,5_route,61.0,0.0,15.0,0,0,12235.3
+gated_final_first,37e7e1c,6_final,66.9,0.0,9.8,0,3,12235.3
+gated_final,635ecdb,6_final,66.6,0.0,15.6,0,0,12383.5
