@@ -432,3 +432,87 @@ Not checked
 - Hold buffers are matched to the worst path through them at FF. A buffer
   that serves several paths is counted once, under the worst.
 - The sign-off ``shift`` setup figure (above) was not traced.
+
+Release 1.1
+-----------
+
+``make paths_report`` ran again on the gated layout of commit 635ecdb
+(DEF SHA-256 45dff58d...922f7), with the same sessions and classes as
+above. The worst class is still the ingress ports into the hash (70.7 ps
+of setup at SS, against 85.2 ps on release 1.0), and hold at FF is set by
+scan shift paths (15.6 ps, after the final hold repair). The own sessions
+read about 10 ps below sign-off's setup slack of +80.5 ps for the same
+layout (record "Sign-off of release 1.1"). No class of its own was made for
+the clock gates' enable pins, so their gating checks fall in the classes of
+the units that drive them. The 20 worst endpoints and the margins of the
+classes within 250 ps:
+
+.. code-block:: text
+
+   func_on, setup at SS: 35581 endpoints, worst 70.7 ps
+   class                    count  worst_ps  typical_ps
+   ingress port to hash        16      70.7        98.9
+   count filter internal        3     119.4       120.3
+   ingress to victim queue      1     122.2       122.2
+   
+   func_on, hold at FF: 35516 endpoints, worst 15.6 ps
+   class       count  worst_ps  typical_ps
+   scan shift     19      15.6        16.0
+   APB port        1      16.1        16.1
+   
+   func_off, setup at SS: 35559 endpoints, worst 70.7 ps
+   class                  count  worst_ps  typical_ps
+   ingress port to hash      15      70.7        97.4
+   count filter internal      5     112.0       115.0
+   
+   func_off, hold at FF: 35498 endpoints, worst 15.6 ps
+   class       count  worst_ps  typical_ps
+   scan shift     19      15.6        16.0
+   APB port        1      16.1        16.1
+   
+   shift, setup at SS: 35582 endpoints, worst 878.2 ps
+   class                     count  worst_ps  typical_ps
+   crossing clk to apb_pclk     17     878.2       903.9
+   sleep handshake port          1     891.0       891.0
+   crossing apb_pclk to clk      2     905.4       905.7
+   
+   shift, hold at FF: 35570 endpoints, worst 15.6 ps
+   class       count  worst_ps  typical_ps
+   scan shift     19      15.6        16.0
+
+   Class margins: worst setup at SS and worst hold at FF over the modes
+   class                                          setup_ss        hold_ff
+   ingress port to hash                       70.7 func_on   22.4 func_on
+   count filter internal                    112.0 func_off   45.8 func_on
+   ingress to victim queue                   122.2 func_on  127.2 func_on
+   ingress split to bank queues              123.5 func_on   72.6 func_on
+   egress ready input                        124.5 func_on   26.6 func_on
+   bank queue to bank                        139.2 func_on   62.1 func_on
+   reset synchronizer release                139.4 func_on   21.3 func_on
+   egress output port                        146.2 func_on   41.6 func_on
+   bank internal                             158.9 func_on   34.2 func_on
+   bank queue to victim queue                162.3 func_on   26.9 func_on
+   tracker merge                             164.8 func_on   42.8 func_on
+   tracker release                           172.9 func_on   40.6 func_on
+   bank queue internal                       173.5 func_on   28.8 func_on
+   bank queue to ingress                     181.0 func_on  109.6 func_on
+   ingress bypass into bank                  186.9 func_on   55.0 func_on
+   bank queue to tracker                     192.6 func_on   76.3 func_on
+   tracker allocation                        195.8 func_on   44.0 func_on
+   ingress internal                          198.8 func_on   28.7 func_on
+   bank queue to power sequencer             202.2 func_on   90.6 func_on
+   SRAM read to compare                      207.5 func_on  170.0 func_on
+   memory test to SRAM inputs                209.8 func_on   23.9 func_on
+   memory test to register file inputs       212.6 func_on   33.9 func_on
+   power sequencer to tracker                219.5 func_on  141.0 func_on
+   power sequencer to victim queue           220.0 func_on   78.3 func_on
+   APB internal                              221.1 func_on   24.4 func_on
+   victim queue to tracker                   224.3 func_on  135.9 func_on
+   bank queue to register file inputs        224.4 func_on   29.0 func_on
+   victim queue internal                     224.7 func_on   24.4 func_on
+   tracker to register file inputs           230.5 func_on  133.0 func_on
+   power sequencer to SRAM inputs            230.8 func_on   76.1 func_on
+   egress to tracker                         232.2 func_on  102.9 func_on
+   egress to victim queue                    232.6 func_on   88.4 func_on
+   egress to count filter                    241.3 func_on   99.6 func_on
+   bank queue to APB                        248.9 func_off  57.2 func_off
