@@ -95,10 +95,9 @@ Every check passed. The notes that matter for the release:
 
 - ``rtl``: 4 of 52,325 compare points rest on 20,000 random cycles, not on
   a proof (``u_ingress``'s head registers). The project's own equivalence
-  check (``make eqcheck`` with the synthesis hints, on the stitched and on
-  the routed netlist) proved both equal to the RTL, and it rejects a copy
-  with one gate's enable inverted (``make eqcheck_gate_bad``, verdict
-  NOT-EQUIVALENT).
+  check (``make equivalence`` with the synthesis hints, on the stitched and
+  on the routed netlist) proved both equal to the RTL, and it rejects a
+  copy with one gate's enable inverted (verdict NOT-EQUIVALENT, tools/).
 - ``drc``: 98 of the 486 windows were judged, as for every earlier
   release. The own stand-in judges all of them (below).
 - ``mutants``: 29 of 30 and 17 of 20 caught, with the survivors of
