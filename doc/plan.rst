@@ -713,7 +713,7 @@ Test
   each stage.
 - The 16,802 scan flops of the 128-entry filter build (first estimate
   14,000) are stitched by location after global placement into 28 chains of
-  at most 700 flops. The always-on ``clk`` flops need 21 chains and the
+  at most 700 flops. The always-on ``clk`` flops take 23 chains and the
   ``apb_pclk`` flops one. The region's 2,536 flops take four chains of
   about 634, the fewest that hold them (release 1.0 built six). No chain
   mixes region flops with always-on flops or ``clk`` flops with ``apb_pclk``
