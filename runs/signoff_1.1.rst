@@ -153,3 +153,18 @@ every window"), in 1,459 s on 12 jobs. The layers check found none outside
 the stock rules in 35 rules of M4, M5, V3 to V5. The clock check gave
 327.0 ps of insertion and 76.5 ps of skew at SS, 199.6 and 41.5 ps at FF.
 The whole target took 58 minutes on a build whose layout was already made.
+
+Test command
+------------
+
+``make ci`` then ran on the same build and passed all eleven steps in 14
+minutes (function 362 s and early sign-off 374 s the longest). The landing's
+CI runs it again from an empty build folder.
+
+Not run
+-------
+
+- The release run: a clean checkout with an empty build folder, ``make
+  signoff SIGNOFF_FLAGS=--release``, ``make ci``, ``make handoff`` and
+  ``make check_views`` there. The whole build takes about 105 minutes.
+- Sign-off's drc over further seeds on the new die.
