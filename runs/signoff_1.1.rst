@@ -12,7 +12,8 @@ scripts, with
 that is ``signoff run signoff/dia.toml --record --out build/signoff/dia -j
 8`` and then the project's own scripts on the same layout. This is not the
 release run, which starts from a clean checkout and an empty build folder
-and uses the release bars. That run has not been made.
+and uses the release bars. That run was made later on commit 39dceef and
+gave the same layout and figures (record "Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +165,6 @@ CI runs it again from an empty build folder.
 Not run
 -------
 
-- The release run: a clean checkout with an empty build folder, ``make
-  signoff SIGNOFF_FLAGS=--release``, ``make ci``, ``make handoff`` and
-  ``make check_views`` there. The whole build takes about 105 minutes.
+- The release run, in this record: it was made later (record "Release
+  1.1").
 - Sign-off's drc over further seeds on the new die.
