@@ -190,8 +190,10 @@ drc_standin_bad: $(PNR_DIR)/6_final.gds
 # side by side: the latch-up rule flat on one thread, every other rule in
 # deep mode on DRC_DIE_THREADS. Markers outside the stock rules fail, and
 # each marker is reported with the 10 um windows that it touches.
+# A deck that runs past DRC_DIE_TIMEOUT seconds is stopped, and the run fails.
 DRC_DIE_THREADS ?= 4
-drc_die_run = python3 scripts/drc_die.py --deck $(DRC_DECK) --stock-rules $(DRC_STOCK_RULES) --threads $(DRC_DIE_THREADS) $(1)
+DRC_DIE_TIMEOUT ?= 3600
+drc_die_run = python3 scripts/drc_die.py --deck $(DRC_DECK) --stock-rules $(DRC_STOCK_RULES) --threads $(DRC_DIE_THREADS) --timeout $(DRC_DIE_TIMEOUT) $(1)
 
 .PHONY: drc_die drc_die_bad
 drc_die: $(PNR_DIR)/6_final.gds
