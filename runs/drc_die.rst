@@ -110,17 +110,52 @@ after the changes to the shared code, still rejects the same copy:
    M5.S.1 in window 12,12 at (120.036,120.16;120.036,121.16)
    FAIL drc_standin: 1 of 1 windows judged, 371 markers of 4 rules, 2 outside the 14 stock rules; M5.S.1 in 1 windows (12,12)
 
+Runs on release 1.1
+-------------------
+
+Both runs below read build/pnr/6_final.gds of the clean release build of
+commit 39dceef (SHA-256 efa3d636...aa67), with 4 threads for the local
+deck, side by side, and a time-out of 18,000 s for each deck
+(``DRC_DIE_TIMEOUT``; the script and the deck edits are those above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - deck
+     - time
+     - result
+   * - ``drc_die``
+     - latch-up, grown in two steps, flat
+     - 2 min
+     - no marker
+   * - ``drc_die``
+     - local deck, deep, 4 threads
+     - stopped after 62 min
+     - 45 outputs written in the first 20 min; the last 42 min on one core
+       in ACTIVE.WELL.EN.1 (``nwell.enclosing(activenosram)``, deck line
+       190), about 4.5 GB
+   * - ``drc_die_bad``
+     - local deck, deep, 4 threads
+     - stopped after 51 min
+     - in the same rule, 4.3 GB; the target ended with make's error
+       (exit 2), not with a verdict
+
+In that rule the row wells, merged at the top into a few polygons that
+span the die, are checked against some four million active shapes, on
+one core. We stopped both runs at that point, because neither had written a
+line for over 40 minutes. The stand-in judged every window of the same GDS
+in 1,495 s on 12 jobs (record "Release 1.1"), so the whole-die run is
+still not quicker, and ``drc_die_bad`` has still not been seen to fail on
+its planted error, since it never reached the M5 rules.
+
 Not run
 -------
 
 * No complete run of the local deck on the whole die, at 4 or 8 threads,
   so no marker table by rule on either layout.
-* Nothing of ``drc_die`` on the layout of release 1.1 (build/pnr/6_final.gds
-  of 20:18), which came too late for a run. The planted bars fit in window
-  12,12 there, at (117.568,117.46;117.636,118.46), so ``DRC_BAD_WINDOW``
-  can stay. ``make drc_layers`` on that layout fails on six M5.S.5 markers
-  in window 17,11 (record "Deck patches of the routed layout", section
-  Release 1.1).
+* A complete ``drc_die`` on the layout of release 1.1 (above). The planted
+  bars fit in window 12,12 there, at (117.568,117.46;117.636,118.46).
 * The bad input to the end.
 * A single run of the deck as installed on the whole die, in deep mode
   with the latch-up rule in it.
