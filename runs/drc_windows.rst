@@ -100,3 +100,71 @@ tool row. The project's own stand-in (``make drc_standin``, record in "DRC
 stand-in over every window") therefore runs the flow's deck over all
 windows of the die, whichever of them the draws have judged, and
 ``make drc_windows`` only counts and prints the windows judged.
+
+Release 1.1
+-----------
+
+On the layout of release 1.1 (the clean build of commit 39dceef, a die of
+262.278 x 174.690 um, still 27 x 18 windows) we ran sign-off's drc check
+with seeds 1 to 16, three runs side by side with 3 threads each (``make
+drc_seeds``, with ``DRC_SEEDS`` set to 1 to 6, 7 to 12 and 13 to 16), and
+then ``make drc_windows`` over those runs and the release run (seed 0).
+Each run took 18 to 21 minutes, and every one passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1081 s    (fastest of the 16)
+   PASS  drc          3 of 3 items passed, 1231 s    (slowest of the 16)
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - new windows
+     - judged so far
+   * - 0 (release run)
+     - 98
+     - 98
+   * - 1 to 4
+     - 66, 44, 38, 29
+     - 275
+   * - 5 to 8
+     - 22, 19, 6, 7
+     - 329
+   * - 9 to 12
+     - 7, 7, 9, 4
+     - 356
+   * - 13 to 16
+     - 1, 1, 5, 4
+     - 367
+
+After 17 draws sign-off has judged 367 of the 486 windows, and 119 never.
+As on the 1.0 die, nearly all of these lie over the bank SRAMs in the
+north and the register files in the south-east:
+
+.. code-block:: text
+
+   map, north up (# judged, . never judged)
+   ###.#.##..#..#..#..##.#..##
+   ##.##..#..#..####.##..#..##
+   ##.##..##.#..#..#.###.#..##
+   ##..#..#.##..#..####..##.##
+   ###.#####.#..#.##.##..#.###
+   ##..#..#..#..#..#..#..#.###
+   ##..##.#..#..##.##.#..#..##
+   ##.#...#.##..#..#..#..#.###
+   #####..#..##.#..#####.#..##
+   #####.#####################
+   ###########################
+   ###########################
+   ###########################
+   ###########################
+   ####################.#.####
+   ###########################
+   ######################.#.#.
+   ######################.#.#.
+
+The last four seeds added 11 windows, so further seeds would not close
+the gap in this session. The DRC stand-in judged all 486 windows of the
+same GDS with no marker outside the stock rules (record "Release 1.1"),
+and the tool row in signoff/pending stands.
