@@ -139,8 +139,10 @@ Each run took 18 to 21 minutes, and every one passed:
      - 367
 
 After 17 draws sign-off has judged 367 of the 486 windows, and 119 never.
-As on the 1.0 die, nearly all of these lie over the bank SRAMs in the
-north and the register files in the south-east:
+As on the 1.0 die, 109 of these lie more than half over one of the 12
+macros (the bank SRAMs in the north, the register files in the
+south-east), which the weighting rarely draws. Of the other ten, eight sit
+on the die's north edge and two are windows 4,10 and 5,8:
 
 .. code-block:: text
 
