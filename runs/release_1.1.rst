@@ -145,9 +145,13 @@ so those steps took seconds, and all 11 passed again (10 minutes wall):
 Not run for 1.1
 ---------------
 
-- sign-off's drc check with further seeds on this layout. Its draw judged
-  98 windows, and the stand-in judged all 486 with the flow's deck.
-- ``make drc_die`` to its end on this layout within the make target's hour
-  (record "DRC of the whole die").
+- ``make drc_die`` to its end: on this layout the whole-die deck stayed in
+  one well rule on one core and was stopped after 62 minutes (record "DRC
+  of the whole die", section Runs on release 1.1).
 - ``make model``: the protocol and pipeline models are unchanged since
   release 1.0, and the model checker is not installed on this machine.
+
+After the release run, sign-off's drc check ran with seeds 1 to 16 on the
+same GDS and passed each time. With the release run's draw it has judged
+367 of the 486 windows (record "DRC windows over several seeds", section
+Release 1.1); the stand-in judged all of them.
