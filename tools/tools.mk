@@ -13,7 +13,10 @@ ASAP7_SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO 
 ASAP7_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
 # DESIGN FILES
-design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1) 2>/dev/null)
+# The change order's copy of the design names its patched sources in a file
+# of its own (DESIGN_JSON=eco/design.json).
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[2])).get(sys.argv[1]) or []))' $(1) $(DESIGN_JSON) 2>/dev/null)
 RTL_FILES := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
 
@@ -28,10 +31,10 @@ synth: $(SYNTH_NETLIST)
 
 # The netlist is remade when the content of an input or a setting changes,
 # not its date: the stamp holds their hashes and is rewritten only then.
-SYNTH_INPUTS = tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
+SYNTH_INPUTS = tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@{ sha256sum $(SYNTH_INPUTS) && echo "threads=$(SYNTH_THREADS) parameters=$(SYNTH_PARAMETERS)"; } > $@.new || \
 	  { rm -f $@.new; echo "missing input of $@"; exit 1; }
