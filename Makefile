@@ -7,6 +7,7 @@ include checks.mk
 include reports.mk
 include handoff.mk
 include power.mk
+include eco.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -148,11 +149,23 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.stamp
 	$(call run_stage,4_cts,flow/dia/clock.tcl)
 
 # ROUTING
+ifndef ECO_LAYOUT
 $(PNR_DIR)/5_route.stamp: $(PNR_DIR)/4_cts.odb FORCE
 	$(call stamp,$(LATE_LIBRARY) flow/dia/route.tcl $< $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.stamp
 	$(call run_stage,5_route,flow/dia/route.tcl)
+else
+# In the change order's folder the routed database is release 1.1's final
+# one with the change applied (eco.mk); the stages after it run as above.
+$(PNR_DIR)/5_route.stamp: FORCE
+	$(call stamp,$(LATE_LIBRARY) flow/dia/scan.tcl flow/dia/eco_function.tcl $(ECO_START)/6_final.def $(ECO_START)/6_final.spef \
+	  $(ECO_START)/scan_chains.tsv $(ECO_START)/scan_summary.tsv $(PNR_DIR)/eco_plan.tsv $(PNR_SDC_FILES) $(PNR_SDC),start=$(ECO_START))
+
+$(PNR_DIR)/5_route.odb: PNR_STEP_ENV := ECO_START=$(ECO_START)
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.stamp
+	$(call run_stage,5_route,flow/dia/eco_function.tcl)
+endif
 
 # FILL
 $(PNR_DIR)/6_fill.stamp: $(PNR_DIR)/5_route.odb FORCE
@@ -181,12 +194,19 @@ $(PNR_DIR)/6_patches.tsv: $(PNR_DIR)/6_patches.stamp
 
 # FIRST ROUND
 # Patches, trims and the nets to route again, applied to the filled layout.
+# The change order's round leaves out the hold repair of the whole block.
+ifndef ECO_LAYOUT
+FIRST_ROUND := flow/dia/patch.tcl
+else
+FIRST_ROUND := flow/dia/eco_patch.tcl
+endif
+
 $(PNR_DIR)/6_patch.stamp: $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv FORCE
-	$(call stamp,$(LATE_LIBRARY) flow/dia/patch.tcl flow/dia/deck_patches.tcl $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
+	$(call stamp,$(LATE_LIBRARY) $(FIRST_ROUND) flow/dia/deck_patches.tcl $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_patches.tsv $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC))
 
 $(PNR_DIR)/6_patch.odb: PNR_STEP_ENV := PATCH_ROUND=1
 $(PNR_DIR)/6_patch.odb: $(PNR_DIR)/6_patch.stamp
-	$(call run_stage,6_patch,flow/dia/patch.tcl)
+	$(call run_stage,6_patch,$(FIRST_ROUND))
 
 # SECOND ROUND
 # The script looks again, only about the spots where the first round routed

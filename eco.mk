@@ -1,0 +1,65 @@
+# CHANGE ORDER OF RELEASE 1.2
+# Release 1.1's sources stay as they are. The change is a set of patches in
+# eco/, applied to copies under build/eco, and a stage on release 1.1's
+# routed database.
+ECO_DIR := build/eco
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/reference.patch eco/models.patch)
+ECO_COPIED := rtl tb model
+
+# PATCHED SOURCES
+# Remade when a patch or a copied file changes its content.
+$(ECO_DIR)/sources.stamp: FORCE
+	@mkdir -p $(ECO_DIR)
+	@{ sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort); } > $@.new || { rm -f $@.new; echo "missing input of $@"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.stamp
+	@rm -rf $(addprefix $(ECO_DIR)/,$(ECO_COPIED))
+	@cp -r $(ECO_COPIED) $(ECO_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: eco_sources eco_synth
+eco_sources: $(ECO_DIR)/sources.done
+
+# SYNTHESIS
+# The patched RTL with release 1.1's settings.
+ECO_SYNTH_DIR := $(ECO_DIR)/syn
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/dia.synth.v
+
+eco_synth: eco_sources
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=eco/design.json SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# CONES
+# The registers whose next state differs between release 1.1's synthesized
+# netlist and the patched one, and their cones from the patched one, as a
+# plan for the layout stage. Remade when an input's content changes.
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_START := $(PNR_DIR)
+ECO_PLAN_INPUTS = scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_START)/6_final.v
+
+.PHONY: eco_plan eco_layout
+eco_plan: eco_synth $(ECO_START)/6_final.odb
+	@mkdir -p $(ECO_PNR)
+	@{ sha256sum $(ECO_PLAN_INPUTS) $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS); } > $(ECO_PNR)/eco_plan.stamp.new || { rm -f $(ECO_PNR)/eco_plan.stamp.new; exit 1; }
+	@if cmp -s $(ECO_PNR)/eco_plan.stamp.new $(ECO_PNR)/eco_plan.stamp && test -f $(ECO_PNR)/eco_plan.tsv; then \
+	  rm $(ECO_PNR)/eco_plan.stamp.new; \
+	else \
+	  echo "finding the changed registers and their cones"; \
+	  python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --routed $(ECO_START)/6_final.v \
+	    --liberty $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS) --plan $(ECO_PNR)/eco_plan.tsv --report $(ECO_PNR)/eco_cones.rpt \
+	    > $(ECO_PNR)/eco_cones.log 2>&1 || { rm -f $(ECO_PNR)/eco_plan.tsv; cat $(ECO_PNR)/eco_cones.log; exit 1; }; \
+	  mv $(ECO_PNR)/eco_plan.stamp.new $(ECO_PNR)/eco_plan.stamp; \
+	fi
+	@cat $(ECO_PNR)/eco_cones.rpt
+
+# LAYOUT
+# The change order's own folder runs the stage on release 1.1's final
+# database, then fill, deck patches, the final stage and the GDS.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 PNR_DIR=$(ECO_PNR) ECO_START=$(ECO_START)
+
+eco_layout: eco_plan
+	@$(ECO_MAKE) $(ECO_PNR)/6_final.gds
