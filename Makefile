@@ -41,6 +41,10 @@ define run_stage
 	@grep -h "^REPORT" $(PNR_DIR)/$(1).log
 endef
 
+# The change order's folder (ECO_LAYOUT) starts from release 1.1's routed
+# database, so it has none of the stages up to routing: a target that needs
+# one there fails at once.
+ifndef ECO_LAYOUT
 # FLOORPLAN
 $(PNR_DIR)/1_floorplan.stamp: FORCE
 	$(call stamp,$(FLOW_LIBRARY) flow/dia/floorplan.tcl flow/dia/pdn.tcl flow/dia/scan.tcl upf/dia.upf $(PNR_NETLIST) $(PNR_SDC_FILES) $(PNR_SDC),netlist=$(PNR_NETLIST) sdc=$(PNR_SDC))
@@ -73,6 +77,8 @@ $(PNR_DIR)/3_detail_place.odb: PNR_STEP_ENV := PNR_STEP=detail
 $(PNR_DIR)/3_detail_place.odb: $(PNR_DIR)/3_detail_place.stamp
 	$(call run_stage,3_detail_place,flow/dia/place.tcl)
 
+endif
+
 .PHONY: floorplan global_place stitch place
 floorplan: $(PNR_DIR)/1_floorplan.odb
 global_place: $(PNR_DIR)/2_place.odb
@@ -85,8 +91,17 @@ ir_early: $(PNR_DIR)/1_floorplan.odb
 	$(ROUTER_RUN) scripts/check_ir_early.tcl > $(PNR_DIR)/ir_early.log 2>&1 || { tail -8 $(PNR_DIR)/ir_early.log; exit 1; }
 	@cat $(PNR_DIR)/ir_early.rpt
 
+ifndef ECO_LAYOUT
 check_floorplan: $(PNR_DIR)/3_detail_place.odb
 	$(OPENROAD) -exit scripts/check_floorplan.tcl
+else
+# The change order keeps release 1.1's placement. Utilization is judged on
+# release 1.1's placed database, for which its bounds are written, and the
+# other checks on the change order's final layout.
+check_floorplan: $(PNR_DIR)/6_final.odb
+	CHECK_DEF=$(PNR_DIR)/6_final.def CHECK_ONLY=$(ECO_FLOORPLAN_CHECKS) $(OPENROAD) -exit scripts/check_floorplan.tcl
+	PNR_BUILD=$(ECO_START) CHECK_ONLY=utilization $(OPENROAD) -exit scripts/check_floorplan.tcl
+endif
 
 # The checker must reject a layout whose pins sit on the wrong edge, one that
 # it cannot read, and the clock-gate faults below.
@@ -142,11 +157,13 @@ pnr_report: $(PNR_DIR)/3_detail_place.odb
 # the procedures of post_place.tcl.
 LATE_LIBRARY := $(FLOW_LIBRARY) flow/dia/post_place.tcl
 
+ifndef ECO_LAYOUT
 $(PNR_DIR)/4_cts.stamp: $(PNR_DIR)/3_detail_place.odb FORCE
 	$(call stamp,$(LATE_LIBRARY) flow/dia/clock.tcl $< $(PNR_SDC_FILES) $(PNR_SDC),sdc=$(PNR_SDC) tree=$(CLOCK_TREE_ARGS))
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.stamp
 	$(call run_stage,4_cts,flow/dia/clock.tcl)
+endif
 
 # ROUTING
 ifndef ECO_LAYOUT
@@ -345,10 +362,11 @@ OWN_SCRIPTS := scan_sim power_sim bist_sim bist_faults check_clock check_figures
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
-	$(MAKE) --no-print-directory own_scripts || status=1; \
+	$(MAKE) --no-print-directory eco_signoff_run || status=1; \
+	$(MAKE) --no-print-directory eco_own_scripts || status=1; \
 	exit $$status
 
-signoff_run: views $(SYNTH_NETLIST) $(PNR_DIR)/6_final.gds bumps_check handoff
+signoff_run: views $(SYNTH_NETLIST) $(PNR_DIR)/6_final.gds bumps_check
 	signoff run signoff/dia.toml $(SIGNOFF_FLAGS) --out build/signoff/dia -j $(SIGNOFF_THREADS)
 
 own_scripts: $(PNR_DIR)/6_final.gds

@@ -68,6 +68,7 @@ check_figures_bad:
 # line of the netlist runs. Timing checks play no part in it.
 LATENCY_DIR := $(CHECKS_DIR)/latency
 LATENCY_TIMEOUT := 600
+BENCH_FILE ?= tb/dia_tb.sv
 
 .PHONY: check_latency check_latency_bad
 check_latency: GLS_THREADS := 2
@@ -75,8 +76,8 @@ check_latency:
 	@rm -rf $(LATENCY_DIR)
 	@mkdir -p $(LATENCY_DIR)
 	@test -n "$(KIT_MODELS)" && test -n "$(RTL_FILES)" || \
-	  { echo "FAIL latency: no cell models in $(KIT_MODEL_DIR) or no RTL files in design.json" | tee $(CHECKS_DIR)/latency.rpt; exit 1; }
-	@printf '%s\n' $(abspath $(KIT_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/dia_tb.sv) > $(LATENCY_DIR)/files.f
+	  { echo "FAIL latency: no cell models in $(KIT_MODEL_DIR) or no RTL files in $(DESIGN_JSON)" | tee $(CHECKS_DIR)/latency.rpt; exit 1; }
+	@printf '%s\n' $(abspath $(KIT_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILE)) > $(LATENCY_DIR)/files.f
 	@(cd $(LATENCY_DIR) && timeout $(LATENCY_TIMEOUT) $(call netlist_sim,dia_tb,tb) +test=latency > sim.log 2>&1); status=$$?; \
 	  if [ $$status -ne 0 ]; then tail -5 $(LATENCY_DIR)/sim.log; \
 	    echo "FAIL latency: the bench run ended with exit code $$status" | tee $(CHECKS_DIR)/latency.rpt; exit 1; fi

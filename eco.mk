@@ -63,3 +63,29 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 PNR_DIR=$(ECO_PNR) ECO_STAR
 
 eco_layout: eco_plan
 	@$(ECO_MAKE) $(ECO_PNR)/6_final.gds
+
+# The floorplan checks that the change order's final layout is held to.
+# The chain check follows chains as stitched before the tree and hold
+# repair; on the final layout the chains are judged by the scan simulation.
+ECO_FLOORPLAN_CHECKS := outline,settings,halos,pins,macros,fence,supply,clock_gates,layers
+
+# The bump table of the grid, which the change leaves as it is.
+$(ECO_PNR)/bumps.tsv: $(ECO_START)/bumps.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SIGN-OFF
+# The change order's configuration on its layout, with the hand-off views
+# written from that layout first. The own scripts run on the same layout,
+# with the patched RTL and bench where a script reads them.
+ECO_OWN_DIR := build/checks/own_eco
+
+.PHONY: eco_signoff_run eco_own_scripts eco_handoff
+eco_handoff: eco_layout $(ECO_PNR)/bumps.tsv
+	@$(ECO_MAKE) handoff
+
+eco_signoff_run: eco_handoff views bumps_check
+	signoff run signoff/dia_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dia_eco -j $(SIGNOFF_THREADS)
+
+eco_own_scripts: eco_layout $(ECO_PNR)/bumps.tsv
+	@$(ECO_MAKE) own_scripts DESIGN_JSON=eco/design.json BENCH_FILE=$(ECO_DIR)/tb/dia_tb.sv OWN_DIR=$(ECO_OWN_DIR)

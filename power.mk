@@ -25,13 +25,13 @@ POWER_IDLE_FROM_NS ?= 1000
 POWER_IDLE_CYCLES ?= 2500
 
 POWER_TOP_peak := dia_tb
-POWER_BENCH_peak := tb/dia_tb.sv
+POWER_BENCH_peak := $(BENCH_FILE)
 POWER_ARGS_peak := +test=peak
 POWER_FROM_NS_peak := 0
 POWER_VERDICT_peak := BENCH
 
 POWER_TOP_sustained := dia_tb
-POWER_BENCH_sustained := tb/dia_tb.sv
+POWER_BENCH_sustained := $(BENCH_FILE)
 POWER_ARGS_sustained := +test=sustained
 POWER_FROM_NS_sustained := 0
 POWER_VERDICT_sustained := BENCH

@@ -195,6 +195,8 @@ def compile_functions(cells, masters):
             if expression is None:
                 fail(f"cannot read the function of {master}/{pin}: {function}")
             arguments = ", ".join(cell.inputs) or "_"
+            if expression.strip() in ("0", "1"):
+                expression = "-1" if expression.strip() == "1" else "0"
             functions[(master, pin)] = eval(f"lambda {arguments}: {expression}")
     return functions
 
@@ -245,22 +247,21 @@ def sink_points(netlist, cells):
     return points
 
 
-def compare(old, new, cells, rounds, width, seed):
-    old_drivers, _ = connectivity(old, cells)
-    new_drivers, new_loads = connectivity(new, cells)
-    masters = {master for netlist in (old, new) for master, _ in netlist.instances.values()}
+def compare(old, new, routed, cells, rounds, width, seed):
+    netlists = (old, new, routed)
+    drivers = [connectivity(netlist, cells)[0] for netlist in netlists]
+    masters = {master for netlist in netlists for master, _ in netlist.instances.values()}
     functions = compile_functions(cells, masters)
-    old_order = evaluation_order(old, cells, old_drivers)
-    new_order = evaluation_order(new, cells, new_drivers)
+    orders = [evaluation_order(netlist, cells, driver_map) for netlist, driver_map in zip(netlists, drivers)]
     old_points = sink_points(old, cells)
     new_points = sink_points(new, cells)
-    old_enables = register_enables(old, cells, old_drivers)
-    new_enables = register_enables(new, cells, new_drivers)
+    old_enables = register_enables(old, cells, drivers[0])
+    new_enables = register_enables(new, cells, drivers[1])
     mask = (1 << width) - 1
     generator = random.Random(seed)
     changed = set()
-    old_signatures = defaultdict(list)
-    new_signatures = defaultdict(list)
+    signatures = [defaultdict(int), defaultdict(int), defaultdict(int)]
+    ones = [defaultdict(int), defaultdict(int), defaultdict(int)]
     for round_index in range(rounds):
         density = [0.5, 0.2, 0.8, 0.05, 0.95][round_index % 5]
         cache = {}
@@ -274,12 +275,13 @@ def compare(old, new, cells, rounds, width, seed):
                 cache[key] = bits
             return cache[key]
 
-        old_values = simulate(old, cells, old_drivers, old_order, functions, source_bits, mask)
-        new_values = simulate(new, cells, new_drivers, new_order, functions, source_bits, mask)
-        for net, value in old_values.items():
-            old_signatures[net].append(value)
-        for net, value in new_values.items():
-            new_signatures[net].append(value)
+        values = [simulate(netlist, cells, driver_map, order, functions, source_bits, mask)
+                  for netlist, driver_map, order in zip(netlists, drivers, orders)]
+        for index in range(3):
+            for net, value in values[index].items():
+                signatures[index][net] = hash((signatures[index][net], value))
+                ones[index][net] += bin(value).count("1")
+        old_values, new_values = values[0], values[1]
         for point, net in new_points.items():
             if point not in old_points:
                 changed.add(point)
@@ -293,7 +295,7 @@ def compare(old, new, cells, rounds, width, seed):
             if register in new.instances and register not in new_enables:
                 changed.add(f"{register}/enable")
     missing = sorted(point for point in old_points if point not in new_points)
-    return changed, missing, new_drivers, old_signatures, new_signatures
+    return changed, missing, drivers, signatures, ones
 
 
 # CONES
@@ -348,7 +350,8 @@ def main():
     routed = Netlist(arguments.routed)
     if old.inputs != new.inputs or old.outputs != new.outputs:
         fail("the two netlists have different ports")
-    changed, missing, new_drivers, old_signatures, new_signatures = compare(old, new, cells, arguments.rounds, arguments.width, arguments.seed)
+    changed, missing, drivers, signatures, ones = compare(old, new, routed, cells, arguments.rounds, arguments.width, arguments.seed)
+    new_drivers = drivers[1]
     if missing:
         fail(f"points of the old netlist that the new one lacks: {' '.join(missing[:10])}")
     if not changed:
@@ -368,17 +371,18 @@ def main():
 
     # New gates take the names of the new netlist with a prefix, and new
     # nets likewise, so that no name meets one of the routed database.
+    # The routed netlist is simulated with the same bits, so a net is taken
+    # only where it behaves so in the database that the cone goes into.
     routed_drivers, routed_loads = connectivity(routed, cells)
     width_total = arguments.rounds * arguments.width
     by_signature = {}
-    for net, values in old_signatures.items():
-        if net in routed_drivers:
-            by_signature.setdefault(tuple(values), net)
+    for net, signature in signatures[2].items():
+        by_signature.setdefault(signature, net)
     reused = {}
-    for net, values in new_signatures.items():
-        ones = sum(bin(value).count("1") for value in values)
-        if min(ones, width_total - ones) >= arguments.min_bits and tuple(values) in by_signature:
-            reused[net] = by_signature[tuple(values)]
+    for net, signature in signatures[1].items():
+        count = ones[1][net]
+        if min(count, width_total - count) >= arguments.min_bits and signature in by_signature:
+            reused[net] = by_signature[signature]
 
     gates = []
     leaves = set()

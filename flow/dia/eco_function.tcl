@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 read_timing
 read_shift_mode
 set block [block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set start_masters [dict create]
 foreach inst [$block getInsts] {
@@ -417,30 +418,107 @@ write_def $build_dir/7_repair.def
 # ROUTING
 # The wires of every net that reaches a new, resized or swapped cell, or
 # lost a removed one, are taken up and routed again.
-foreach inst [concat $new_insts $repaired [list $chain_end]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] 1
+proc add_touched {insts} {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set ::touched_nets [$net getName] 1
+      }
     }
   }
 }
-set rerouted 0
-dict for {name -} $touched_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
+
+proc route_touched {} {
+  set count 0
+  dict for {name -} $::touched_nets {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr count
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  incr rerouted
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  set pin_keepouts [keep_m5_off_macro_pins]
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $::place_seed -verbose 1
+  set violations [detailed_route_num_drvs]
+  release_keepouts $pin_keepouts
+  return [list $count $violations]
+}
+
+add_touched [concat $new_insts $repaired [list $chain_end]]
+lassign [route_touched] rerouted route_violations
+puts "eco: first route: $rerouted nets, $route_violations violations"
+
+# REPAIR ON THE ROUTED CHANGE
+# The new cones' wires are extracted with the rest, and slew, capacitance
+# and timing are repaired once more. Every cell and net that the change
+# left alone is held as it is, so the repair can only buffer the change's
+# nets and size its cells, and only what it adds or resizes may move. Left
+# free, the repair changed about 1,000 cells all over the block, on nets
+# that met these limits at sign-off in release 1.1.
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_insts && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
   }
 }
-global_route -end_incremental
-set pin_keepouts [keep_m5_off_macro_pins]
-detailed_route -or_seed $place_seed -verbose 1
-set route_violations [detailed_route_num_drvs]
-release_keepouts $pin_keepouts
+foreach net [$block getNets] {
+  if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [llength $held_insts] cells and [llength $held_nets] nets held during the repair"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_route.spef
+read_spef $build_dir/7_route.spef
+set routed [timing_figures 7_route]
+puts "eco: after the first route: $routed"
+set route_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set route_masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins u_pwr_seq.clamp_open_q*/QN]
+repair_design -slew_margin 0 -cap_margin 0
+read_timing
+read_spef $build_dir/7_route.spef
+if {[dict get $routed setup_wns_ps] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+}
+repair_timing -hold -hold_margin $final_hold_margin
+foreach object [concat $held_insts $held_nets] {
+  $object setDoNotTouch 0
+}
+set route_repaired {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $route_masters $name] || [dict get $route_masters $name] ne [[$inst getMaster] getName]} {
+    lappend route_repaired $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+fence_new_cells_and_clocks
+detailed_placement -max_displacement $detail_max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: repair after routing: [llength $route_repaired] cells new or resized"
+set repaired [concat $repaired $route_repaired]
+add_touched $route_repaired
+lassign [route_touched] rerouted route_violations
+puts "eco: second route: $rerouted nets, $route_violations violations"
 filler_placement $fill_masters
 set region_supplied [connect_supplies]
 
