@@ -32,7 +32,7 @@ endef
 FIGURES_DEF ?= $(PNR_DIR)/6_final.def
 FIGURES_BUMPS ?= $(PNR_DIR)/bumps.tsv
 FIGURES_SOURCES ?= $(PNR_DIR)/power_sources.toml
-FIGURES_LIMITS := signoff/dia.limits.toml
+FIGURES_LIMITS ?= signoff/dia.limits.toml
 FIGURES_LEFS = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 

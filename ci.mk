@@ -1,6 +1,6 @@
 CI_DIR := build/ci
 CI_THREADS ?= 8
-CI_STEPS := tools views function synth flow gate_bad upf_bad equivalence early floorplan checks
+CI_STEPS := tools views function eco_function synth flow gate_bad upf_bad equivalence early floorplan checks
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after an earlier one failed, so that one run reports
@@ -25,9 +25,10 @@ ci:
 # with that verdict on its last line and in its report.
 VERDICT = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); failed = [name for name, check in report["checks"].items() if check["status"] in ("fail", "error")]; print("verdict", report["verdict"] + ", failed:", " ".join(failed) or "none"); sys.exit(report["verdict"] != "PARTIAL")'
 
+# Arguments: run name, flags, configuration (signoff/dia.toml by default).
 define signoff_run
 	@mkdir -p $(CI_DIR)
-	@status=0; signoff run signoff/dia.toml $(2) --out build/signoff/$(1) -j $(CI_THREADS) > $(CI_DIR)/$(1).log 2>&1 || status=$$?; \
+	@status=0; signoff run $(or $(3),signoff/dia.toml) $(2) --out build/signoff/$(1) -j $(CI_THREADS) > $(CI_DIR)/$(1).log 2>&1 || status=$$?; \
 	  cat $(CI_DIR)/$(1).log; \
 	  tail -n 1 $(CI_DIR)/$(1).log | grep -q "^SIGNOFF PARTIAL" || status=1; \
 	  $(VERDICT) build/signoff/$(1)/report.json || status=1; \
@@ -49,6 +50,11 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci_function:
 	$(call signoff_run,ci_function,--only $(CI_FUNCTION_CHECKS))
+
+# The change order's patched design and bench, built by make.
+ci_eco_function:
+	@$(MAKE) --no-print-directory eco_sources
+	$(call signoff_run,ci_eco_function,--only lock$(comma)design$(comma)bench,signoff/dia_eco.toml)
 
 ci_synth: synth
 

@@ -69,8 +69,11 @@ eco_layout: eco_plan
 # repair; on the final layout the chains are judged by the scan simulation.
 ECO_FLOORPLAN_CHECKS := outline,settings,halos,pins,macros,fence,supply,clock_gates,layers
 
-# The bump table of the grid, which the change leaves as it is.
-$(ECO_PNR)/bumps.tsv: $(ECO_START)/bumps.tsv
+# The bump table and feed points of the grid, which the change leaves as
+# they are.
+ECO_GRID_TABLES := $(ECO_PNR)/bumps.tsv $(ECO_PNR)/power_sources.toml
+
+$(ECO_GRID_TABLES): $(ECO_PNR)/%: $(ECO_START)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -81,11 +84,12 @@ $(ECO_PNR)/bumps.tsv: $(ECO_START)/bumps.tsv
 ECO_OWN_DIR := build/checks/own_eco
 
 .PHONY: eco_signoff_run eco_own_scripts eco_handoff
-eco_handoff: eco_layout $(ECO_PNR)/bumps.tsv
+eco_handoff: eco_layout $(ECO_GRID_TABLES)
 	@$(ECO_MAKE) handoff
 
 eco_signoff_run: eco_handoff views bumps_check
 	signoff run signoff/dia_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dia_eco -j $(SIGNOFF_THREADS)
 
-eco_own_scripts: eco_layout $(ECO_PNR)/bumps.tsv
-	@$(ECO_MAKE) own_scripts DESIGN_JSON=eco/design.json BENCH_FILE=$(ECO_DIR)/tb/dia_tb.sv OWN_DIR=$(ECO_OWN_DIR)
+eco_own_scripts: eco_layout $(ECO_GRID_TABLES)
+	@$(ECO_MAKE) own_scripts DESIGN_JSON=eco/design.json BENCH_FILE=$(ECO_DIR)/tb/dia_tb.sv \
+	  FIGURES_LIMITS=signoff/dia_eco.limits.toml OWN_DIR=$(ECO_OWN_DIR)

@@ -689,7 +689,7 @@ proc wire_layers {net} {
   set layers {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set op [$decoder next]] ne "END_DECODE"} {
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && $layer ne ""} {
       lappend layers [$layer getName]
