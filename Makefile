@@ -329,9 +329,11 @@ route_report: $(PNR_DIR)/6_final.odb
 
 # MODELS
 # The protocol, pipeline and queue-sizing models run outside CI.
+# The change order's patched models run beside release 1.1's.
 .PHONY: model
-model:
+model: eco_sources
 	$(MAKE) -C model
+	$(MAKE) -C $(ECO_DIR)/model BUILD=$(abspath build/model_eco)
 
 # BUMPS
 # The sign-off configuration reads the bump feed points from a committed copy

@@ -198,3 +198,63 @@ runs the protocol and pipeline models and the reference model.
        back-invalidation has been transferred before the engines start.
      - ``test=bist`` (test started with ``eg_ready`` held low and a
        back-invalidation waiting)
+
+Broadcast override
+------------------
+
+The broadcast override of release 1.2 (Trondheim-DIA interface
+specification, section Broadcast override) is a change order on release
+1.1's routed database, and its plan got the same review. The bit was set and
+cleared at every point of the power, memory test and reset sequences. No
+lost sharer, reordering or second egress message was found, and the clock,
+setup and hold budgets and the frozen table showed no fault. The fixes stand
+in the Trondheim-DIA design plan, section Release 1.2 change order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The locked testbench's ``registers`` run accesses 0x014 as an
+       unmapped offset and expects ``apb_pslverr``. On the patched RTL the
+       read and the write succeed, so the testbench, gate-level and mutant
+       checks of the change fail, and the write of 0x55 leaves
+       ``force_broadcast`` set for the rest of the run. No run can be added,
+       since the testbench already has the twelve that sign-off allows.
+     - high
+     - The locked testbench runs only on release 1.1's RTL. Its patched
+       copy keeps the unmapped check for 0x018 and the other offsets, checks
+       ``CONFIG`` itself (reset value, read-back, bits 31:1 read 0, set then
+       clear) and adds the cases with traffic to existing runs.
+     - ``test=registers``, ``test=filter`` and ``test=order`` of the
+       patched testbench, on the patched RTL and on the change order's
+       netlist
+   * - E2
+     - Placed near its pins, the new flop sits by the APB command
+       registers, which are behind an inferred clock gate (19 bits, enabled
+       by ``take_request``). Its write enable is high only in the cycle
+       after a command is taken, when that gate is off, so on that leaf
+       ``CONFIG`` never changes. Stitched into the nearest chain, the
+       58-flop ``apb_pclk`` chain, it mixes clocks and misses hold in shift
+       by over 100 ps.
+     - medium
+     - The flop is clocked from an ungated leaf of the always-on ``clk``
+       tree and stitched only into an always-on ``clk`` chain.
+     - equivalence of the change order (the equiv and rtl checks of its
+       sign-off configuration), ``scan_sim`` and the floorplan check on its
+       netlist
+   * - E3
+     - The scan flop has only an inverted output, and each chain ends in an
+       inverter or a buffer chosen by its parity. One more flop in a chain
+       of 617 leaves that chain inverting end to end, while the chain
+       tables still describe the old chain.
+     - low
+     - The chain's output inverter or buffer is swapped in place and listed
+       among the frozen exceptions with its reason. The chain tables are
+       written again before ``scan_sim``.
+     - ``scan_sim`` on the change order's netlist, with its bad input

@@ -213,7 +213,8 @@ Invalidation
 Broadcast
   The message carries mask all ones (``0xFFFF_FFFF_FFFF_FFFF``) when the
   range has more than 8 pages, when the block is not filtering (see Power
-  sequence), or when any page's key has a victim still queued (the counting
+  sequence), while ``CONFIG.force_broadcast`` is set (see Broadcast
+  override), or when any page's key has a victim still queued (the counting
   filter of that key is nonzero). A broadcast range of more than 8 pages
   makes no lookup and leaves the directory unchanged. A lookup that is
   broadcast because of a queued victim still invalidates a hit entry.
@@ -406,6 +407,39 @@ Both macros of a pair are written and read in parallel. March C- is
 ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), with all-zero and all-one
 words.
 
+Broadcast override
+------------------
+
+The override is present from release 1.2. In release 1.1 offset 0x014 is
+not mapped and ends with ``apb_pslverr``.
+
+Software sets ``CONFIG.force_broadcast`` when it cannot trust the filter for
+a while, for example during a debug session, but wants to keep the
+directory powered. Turning the region off instead would lose the directory
+and cost an invalidate-all at the next wake.
+
+- While the bit is set, every invalidation accepted at ``inv_*`` leaves as
+  one message of kind 0 with mask all ones. It makes no lookup and no
+  filter probe, and it does not change the directory.
+- Fills are recorded as usual, and victims, back-invalidations and the
+  counting filters go on unchanged. Fills must be recorded, because
+  filtering resumes without an invalidate-all.
+- The choice is made once for each invalidation, in the cycle of its
+  transfer, so all pages of a range share it. Invalidations accepted before
+  the bit was set keep their lookups. Egress order is unchanged.
+- An invalidation accepted while the write to ``CONFIG`` is in progress may
+  see either value. Every invalidation accepted after the write has ended
+  (after its ``apb_pready``) sees the new value.
+- Clearing the bit resumes filtering at the next invalidation accepted,
+  with no invalidate-all. The directory then holds every true sharer and
+  possibly stale ones, which a forced broadcast invalidated but did not
+  remove. A stale sharer costs an extra invalidation later and never hides
+  a true one.
+- ``BCAST_COUNT`` counts the forced broadcasts with the others.
+  ``STATUS.filtering`` keeps showing the sequencer's state, and the
+  override is read back from ``CONFIG``.
+- ``rst_n`` clears the bit. ``apb_presetn`` alone leaves it as it is.
+
 Resets
 ------
 
@@ -422,7 +456,8 @@ released on ``apb_pclk`` through its own synchronizer.
      - ``fill_ready``, ``inv_ready`` and ``eg_valid`` fall at once, without
        waiting for a clock edge. Every request accepted and not yet sent is
        dropped, queued victims are dropped and filter counts return to 0.
-       Counters and ``WAKE_GUARD`` return to their reset values.
+       Counters, ``WAKE_GUARD`` and ``CONFIG`` return to their reset
+       values.
    * - ``rst_n`` released
      - ports accept transfers from the first rising edge at which the
        synchronized reset is high; the first cycle after release is
@@ -487,6 +522,12 @@ with ``apb_pslverr``. Writes to read-only registers end with
      - RW
      - 16
      - bits 7:0, guard in cycles; a write below 16 stores 16
+   * - 0x014
+     - ``CONFIG``
+     - RW
+     - 0
+     - bit 0 ``force_broadcast`` (see Broadcast override); bits 31:1 read 0
+       and ignore writes
    * - 0x020
      - ``FILL_COUNT``
      - RO

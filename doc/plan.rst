@@ -830,6 +830,130 @@ the crossings check found the raw resets reaching every flop in the
 functional modes through a term that synthesis had added. A change after
 the freeze is an ECO on the frozen design.
 
+Release 1.2 change order
+------------------------
+
+Release 1.2 adds ``CONFIG.force_broadcast`` (Trondheim-DIA interface
+specification, section Broadcast override) as a change order on release
+1.1's routed database. ``dia_apb`` gets the register at 0x014 with its
+decode, read-back and output, written in the cycle in which the APB command
+is pending, like ``WAKE_GUARD``. ``dia`` gives the ingress
+``filtering && !force_broadcast`` in place of ``filtering``. That is one flop
+and a few tens of gates.
+
+Frozen design
+~~~~~~~~~~~~~
+
+- Release 1.1's RTL, testbench, constraints and layout scripts stay byte for
+  byte, so release 1.1 still builds and signs off from them.
+- The routed database keeps its ports, pins, pin order, outline, placement
+  and clock tree. Each exception is listed in the frozen table with its
+  reason.
+- The change is a set of patches in ``eco/`` (RTL, testbench, reference
+  model and Murphi models). ``make eco_sources`` copies ``rtl/``, ``tb/``
+  and ``model/`` to ``build/eco/`` and applies every patch there. The locked
+  testbench runs only on release 1.1's RTL (Trondheim-DIA design review,
+  E1).
+
+Layout stage
+~~~~~~~~~~~~
+
+The stage starts from release 1.1's final routed database:
+
+1. The patched RTL is synthesized with release 1.1's settings.
+2. The registers whose next state changed are found by comparing the two
+   synthesized netlists. Their fan-in cones are copied into the database in
+   place of the old ones, and gates left without a load are swept.
+3. New cells are placed near their pins, with every other cell fixed.
+4. The new flop is clocked from an ungated leaf of the always-on ``clk``
+   tree and stitched into an always-on ``clk`` chain. That chain's end
+   inverter or buffer is swapped for the new parity, and the chain tables
+   are written again (design review, E2 and E3).
+5. The touched nets are routed again, global and then detailed.
+6. Hold and setup are repaired on new cells only.
+7. The deck patches, supply via trims, fill and GDS stages run again.
+
+The new sink must not widen the clock skew, which is 76.5 ps of 80 at SS in
+release 1.1.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/dia_eco.toml`` signs off the change order with the same limits as
+the block (``signoff/dia_eco.limits.toml``). Its ``[frozen]`` table starts
+from release 1.1's final routed DEF and holds the kept items and exceptions
+above. Its own goals are:
+
+- at most 150 cells added,
+- no start cell moved,
+- no cell removed other than the swept gates.
+
+Ingress timing
+~~~~~~~~~~~~~~
+
+The lookup bit of each invalidation is the size compare ANDed with
+``filtering`` on the way from the ``inv_data`` ports into the skid buffer.
+The override joins ``filtering`` between flops, so the port's path gains at
+most one gate input, and none if synthesis keeps that AND apart. These
+ports are release 1.1's worst setup class (70.7 ps at SS in the project's
+own timing, +80.5 ps at sign-off), but their worst paths run through the
+hash, which the change does not touch. We allow the extra input 10 ps,
+which leaves at least 60 ps in the project's own timing.
+
+Models
+~~~~~~
+
+The patched protocol and pipeline models add the override. ``CONFIG`` is
+read only where a request is accepted, and a write can fall between any two
+acceptances, so the bit is a free choice of each fill and invalidation
+rather than a variable. That covers a bit set and cleared at any step, with
+ranges in flight and victims queued, without doubling the states. A first
+version kept the bit in a variable flipped by its own rule. It found no
+error either, but its power run took 25.2 million states and 528 s.
+
+- Every property of release 1.1 still holds, no lost sharer among them.
+- The watched invalidation, when accepted under the override, must never be
+  looked up and must leave with mask all ones. Only the watched one carries
+  the flag, because a flag in every tracker entry took the power run to
+  12.3 million states and about 260 s.
+- In the pipeline model an invalidation under the override is never
+  written to the bank, so the reference set keeps the sharers that it did
+  not clear, and every later lookup is compared with them. Such a cycle is
+  the same as one without an invalidation, and the run reaches no new
+  state.
+- Fills must still be recorded under the override. With fills dropped
+  (``make -C build/eco/model override_hazards``) the protocol model loses a
+  sharer: a fill of K by endpoint E under the override, the override
+  cleared, then a single-page invalidation of K misses and leaves with
+  mask 0 while E holds or awaits the translation. It becomes a case of the
+  patched testbench's ``filter`` run.
+- Without the endpoint's discard rule, the shortest lost sharer now runs
+  through a forced broadcast that overtakes the reply of a fill. It is the
+  hazard of release 1.1 by another route, and the same rule covers it.
+
+.. list-table:: model runs at 2 threads (time varies with machine load)
+   :header-rows: 1
+
+   * - run
+     - release 1.1
+     - release 1.2
+   * - protocol, traffic
+     - 2,034,648 states, 45 s
+     - 2,482,552 states, 77 s
+   * - protocol, two ways
+     - 1,100,059 states, 18 s
+     - 1,821,686 states, 45 s
+   * - protocol, power events
+     - 8,076,653 states, 153 s
+     - 9,134,468 states, 210 s
+   * - pipeline
+     - 86,739 states, 31 s
+     - 86,739 states, 64 s
+
+``make model`` runs the patched models after release 1.1's, on the copies
+in ``build/eco/model``. No run was cut down. The power run of release 1.2
+is the longest, at about three and a half minutes.
+
 Sign-off names
 --------------
 
@@ -840,6 +964,8 @@ Sign-off names
      - value
    * - level
      - ``dia`` (``signoff/dia.toml``, limits in ``signoff/dia.limits.toml``)
+   * - change order of release 1.2
+     - ``signoff/dia_eco.toml``, limits in ``signoff/dia_eco.limits.toml``
    * - modes
      - ``func_on``, ``func_off``, ``shift``
    * - clocks

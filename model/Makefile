@@ -23,6 +23,7 @@ endpoint_keeps := -e 's/^  ENDPOINT_DISCARDS : true;/  ENDPOINT_DISCARDS : false
 issue_every_cycle := -e 's/^  ISSUE_INTERVAL : 2;/  ISSUE_INTERVAL : 1;/'
 late_raise := -e 's/^  LATE_RAISE : false;/  LATE_RAISE : true;/'
 early_lower := -e 's/^  EARLY_LOWER : false;/  EARLY_LOWER : true;/'
+forced_drops_fills := -e 's/^  RECORD_FILLS_WHEN_FORCED : true;/  RECORD_FILLS_WHEN_FORCED : false;/'
 
 # RECIPES
 # $(call build,name,model,sed expressions,threads)
@@ -53,7 +54,7 @@ define refute
 	@grep -E '^(Startstate|Rule) ' $(BUILD)/$(1).log | sed 's/^/    /'
 endef
 
-.PHONY: all protocol pipeline reference counterexample hazards clean
+.PHONY: all protocol pipeline reference counterexample hazards override_hazards clean
 
 all: protocol pipeline reference
 
@@ -80,6 +81,10 @@ hazards:
 	$(call refute,pipeline_issue_every_cycle,dia_pipeline.m,$(issue_every_cycle),bank read a set that is being written)
 	$(call refute,pipeline_late_raise,dia_pipeline.m,$(late_raise),probe missed the raise)
 	$(call refute,pipeline_early_lower,dia_pipeline.m,$(early_lower),filter lowered only at egress transfer)
+
+# The broadcast override exists only in the patched models of release 1.2.
+override_hazards:
+	$(call refute,protocol_forced_drops_fills,dia_protocol.m,$(forced_drops_fills),lost sharer)
 
 clean:
 	rm -rf $(BUILD)
