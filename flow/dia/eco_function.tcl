@@ -161,43 +161,162 @@ foreach name [lsort -unique [lmap net $old_data_nets {$net getName}]] {
 puts "eco: [llength $new_insts] cells added, [llength $swept] dead gates removed"
 
 # PLACEMENT
-# Each new cell goes to the centre of the pins it connects, taken over the
-# placed ones; a few passes let cells of a chain follow one another.
-for {set pass 0} {$pass < 6} {incr pass} {
-  foreach inst $new_insts {
-    set xs {}
-    set ys {}
+# Each new cell goes to the centre of its inputs' drivers and its output's
+# loads, taken over the placed ones; a few passes let cells of a chain
+# follow one another.
+proc source_point {net} {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    if {![$inst isPlaced]} {
+      return {}
+    }
+    return [instance_center $inst]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc place_new_cells {insts} {
+  foreach inst $insts {
+    set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
       }
+      if {[$iterm isInputSignal]} {
+        set point [source_point $net]
+        if {$point ne ""} {
+          lappend points $point
+        }
+        continue
+      }
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst ne $inst && [$other_inst isPlaced]} {
-          lassign [instance_center $other_inst] x y
-          lappend xs $x
-          lappend ys $y
+          lappend points [instance_center $other_inst]
         }
       }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
     }
-    if {[llength $xs] > 0} {
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-      $inst setLocation [dbu [snap_down $x $site_width]] [dbu [snap_down $y $row_height]]
+    if {[llength $points] > 0} {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      $inst setLocation [dbu [snap_down $x $::site_width]] [dbu [snap_down $y $::row_height]]
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+for {set pass 0} {$pass < 6} {incr pass} {
+  place_new_cells $new_insts
 }
 foreach inst $new_insts {
   if {![$inst isPlaced]} {
     error "eco: [$inst getName] connects to nothing placed"
   }
+}
+
+# NEAREST COPY
+# A cone input that the routed block already buffers may take any copy of
+# it behind buffers alone. Each new pin takes the copy whose driver lies
+# nearest, and the cells are placed once more. Taken at the root, the
+# synchronized reset gained a long branch there, and the ready outputs that
+# it gates left 31 ps later at SS.
+proc buffered_copies {net depth} {
+  set copies [list $net]
+  if {$depth == 0} {
+    return $copies
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![is_buffer $inst] || ![string match {BUF*} $master] && ![string match {HB*} $master]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] ni {POWER GROUND CLOCK} && [llength [$output getBTerms]] == 0} {
+      lappend copies {*}[buffered_copies $output [expr {$depth - 1}]]
+    }
+  }
+  return $copies
+}
+
+set moved_pins 0
+foreach inst $new_insts {
+  lassign [instance_center $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco_net_* [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set best $net
+    set best_distance ""
+    foreach copy [buffered_copies $net 4] {
+      set point [source_point $copy]
+      if {$point eq ""} {
+        continue
+      }
+      lassign $point copy_x copy_y
+      set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm connect $best
+      dict set touched_nets [$net getName] 1
+      incr moved_pins
+    }
+  }
+}
+puts "eco: $moved_pins cone inputs moved to a nearer buffered copy"
+
+# BRANCH BUFFERS
+# An old net whose new loads lie far from its driver gets one buffer beside
+# the driver, which drives those loads alone, so the old net gains a single
+# pin and no long wire. Without it the synchronized reset's root took three
+# loads across the block, and the ready outputs that it gates left 29 ps
+# later at SS.
+set branch_distance 10.0
+set branch_buffer BUFx2_ASAP7_75t_R
+set branch_loads [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match eco_net_* [$net getName]] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict lappend branch_loads [$net getName] $iterm
+    }
+  }
+}
+set branch_count 0
+dict for {name iterms} $branch_loads {
+  set net [$block findNet $name]
+  set point [source_point $net]
+  set xs [lmap iterm $iterms {lindex [instance_center [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [instance_center [$iterm getInst]] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $branch_distance} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [master_of $branch_buffer] "eco_branch_$branch_count"]
+  set branch [odb::dbNet_create $block "eco_net_branch_$branch_count"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $iterms {
+    $iterm connect $branch
+  }
+  $buffer setLocation [dbu [snap_down [lindex $point 0] $site_width]] [dbu [snap_down [lindex $point 1] $row_height]]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  dict set touched_nets $name 1
+  incr branch_count
+}
+puts "eco: $branch_count branch buffers"
+for {set pass 0} {$pass < 3} {incr pass} {
+  place_new_cells [lrange $new_insts 0 end-$branch_count]
 }
 
 # CLOCK OF THE NEW REGISTER
