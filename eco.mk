@@ -93,3 +93,56 @@ eco_signoff_run: eco_handoff views bumps_check
 eco_own_scripts: eco_layout $(ECO_GRID_TABLES)
 	@$(ECO_MAKE) own_scripts DESIGN_JSON=eco/design.json BENCH_FILE=$(ECO_DIR)/tb/dia_tb.sv \
 	  FIGURES_LIMITS=signoff/dia_eco.limits.toml OWN_DIR=$(ECO_OWN_DIR)
+
+# PICTURE
+# The change order's cells on the final layout: added and swapped cells
+# where they stand, removed ones where release 1.1 had them. runs/ keeps a
+# copy for the record.
+eco_picture_run = python3 scripts/placement_picture.py --def $(ECO_PNR)/6_final.def \
+  $(addprefix --lef ,$(PLACEMENT_LEFS)) --supply DIR=VDD_DIR --mark $(1) \
+  --mark-start-def $(ECO_START)/6_final.def \
+  --title "dia release 1.2: the change order's cells on 6_final.def" --out $(2)
+
+.PHONY: eco_picture eco_picture_bad
+eco_picture: eco_layout
+	$(call eco_picture_run,$(ECO_PNR)/7_cones.cells.tsv,$(ECO_PNR)/eco_cells.png)
+	cp $(ECO_PNR)/eco_cells.png runs/eco_cells.png
+
+# A table that names a cell the layout does not hold must stop the picture.
+eco_picture_bad:
+	@rm -f $(ECO_PNR)/eco_cells_bad.png
+	@if $(call eco_picture_run,tests/cases/eco_cells_bad.tsv,$(ECO_PNR)/eco_cells_bad.png) \
+	  > $(ECO_PNR)/eco_cells_bad.log 2>&1; then \
+	  cat $(ECO_PNR)/eco_cells_bad.log; echo "the change order's picture marked a cell that is not placed"; exit 1; fi
+	@cat $(ECO_PNR)/eco_cells_bad.log
+	@test ! -e $(ECO_PNR)/eco_cells_bad.png || { echo "the failed run left a picture behind"; exit 1; }
+	@echo "the change order's picture refused a cell that the layout does not hold"
+
+# MOVED ARCS
+# The hand-off models of release 1.2 against those of release 1.1 (commit
+# 39dceef), read at zero slew and the constraints' load of 4 fF. The table
+# goes to runs/ for the integration notes.
+VIEWS_BASE ?= 39dceef
+VIEWS_BASE_DIR := $(ECO_DIR)/views_base
+VIEWS_DELTA_MODELS := $(foreach mode,func_on func_off,$(foreach corner,ss tt ff,dia_$(mode)_$(corner).lib))
+views_delta_run = python3 scripts/views_delta.py --old $(1) --new handoff --models $(VIEWS_DELTA_MODELS) \
+  --load 4 --threshold 1
+
+.PHONY: views_delta views_delta_bad
+views_delta:
+	@rm -rf $(VIEWS_BASE_DIR) && mkdir -p $(VIEWS_BASE_DIR)
+	@for model in $(VIEWS_DELTA_MODELS); do \
+	  git show $(VIEWS_BASE):handoff/$$model > $(VIEWS_BASE_DIR)/$$model || exit 1; done
+	$(call views_delta_run,$(VIEWS_BASE_DIR)) > $(ECO_DIR)/views_delta.tsv || { cat $(ECO_DIR)/views_delta.tsv; exit 1; }
+	@{ echo "# Written by make views_delta (scripts/views_delta.py): arcs of the hand-off models that moved"; \
+	   echo "# by more than 1 ps from commit $(VIEWS_BASE) to the committed ones, at zero slew and 4 fF."; \
+	   cat $(ECO_DIR)/views_delta.tsv; } > runs/views_delta_1.2.tsv
+	@grep "^views_delta:" $(ECO_DIR)/views_delta.tsv
+
+# A model folder without the models must stop the report.
+views_delta_bad:
+	@rm -rf $(ECO_DIR)/views_empty && mkdir -p $(ECO_DIR)/views_empty
+	@if $(call views_delta_run,$(ECO_DIR)/views_empty) > $(ECO_DIR)/views_delta_bad.log 2>&1; then \
+	  cat $(ECO_DIR)/views_delta_bad.log; echo "the arc report passed without the earlier models"; exit 1; fi
+	@grep "^FAIL" $(ECO_DIR)/views_delta_bad.log
+	@echo "the arc report refused a folder without models"

@@ -10,13 +10,55 @@ fenced from 12.960 to 249.318 um in x and 78.705 to 172.530 um in y. The
 rest of the block, the four victim-queue register files included, is on the
 always-on ``VDD``. Both rails share ``VSS``.
 
-The layout described here is the routed layout of release 1.1 in build/pnr,
-whose DEF has the SHA-256
+Release 1.2 is a change order on release 1.1's routed layout: it adds the
+``CONFIG`` register (interface specification, section Broadcast override)
+and keeps the ports, pins, outline, bumps, placement and clock tree. Its
+layout is built in build/eco/pnr, and the hand-off views in handoff/ are
+written from it. The section Changes since release 1.1 lists what changed
+for the chip. The other sections describe the routed layout of release 1.1
+in build/pnr, whose DEF has the SHA-256
 45dff58d7be94220aff3baa10b35aac4b321c3b39a4cacd20cf2d835deb922f7. A clean
 build of commit 39dceef (tag v1.1) gives this DEF. Release 1.1 keeps the
-RTL of release 1.0 and turns the register enables into clock gates in synthesis, which takes back
-power and area. Each figure names the run that gave it, and the runs are
-listed at the end.
+RTL of release 1.0 and turns the register enables into clock gates in
+synthesis, which takes back power and area. Each figure names the run that
+gave it, and the runs are listed at the end.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 changes one register and the timing of a few ports. Nothing
+else changes for the chip:
+
+- Registers. ``CONFIG`` at 0x014 (RW, reset 0) holds ``force_broadcast``
+  in bit 0. Offset 0x014 no longer answers with ``apb_pslverr``; 0x018 and
+  the other unmapped offsets still do. Software that probed 0x014 for an
+  error must be changed.
+- Pins, outline and bumps. None moved: the hand-off LEF of release 1.2
+  equals release 1.1's byte for byte, and the bump table and the rails'
+  feed points are release 1.1's.
+- Test. The ``CONFIG`` flop joins always-on scan chain 9 (``clk``), which
+  grows from 618 to 619 flops. Its output inverter keeps the chain's
+  polarity at ``scan_out[9]``, so test patterns written from release 1.1's
+  chain tables must be written again from build/eco/pnr/scan_chains.tsv.
+- Timing arcs. Against release 1.1's models, at zero slew and 4 fF
+  (``make views_delta``, table runs/views_delta_1.2.tsv, arcs that moved
+  by more than 1 ps): ``fill_ready`` and ``inv_ready`` leave up to 9.6 ps
+  later at SS (8.1 ps at FF), because the reset synchronizer's root now
+  drives a branch buffer for the new logic; the hold arcs of
+  ``inv_data[58]`` and ``inv_data[59]`` fall by up to 13.2 ps at SS and
+  3.9 ps at FF, and their setup arcs by up to 7.2 ps at FF, since they
+  feed the new cone of the lookup bit; ``scan_out[9]`` leaves up to
+  20.1 ps earlier at SS through the new inverter; ``eg_valid``,
+  ``pm_sleep_ack``, ``apb_prdata[25]``, ``scan_in[9]`` and three
+  ``inv_data`` setup arcs moved by 1.1 to 2.2 ps. Every other arc of the
+  six models moved by 1 ps or less. The chip's timing must be run again
+  with the new models.
+- Power and IR. One flop, 37 gates and 11 buffers are added and 9 gates
+  removed, in a block of 77,216 logic cells;
+  the figures at the three workloads are given in the README's targets
+  table of release 1.2, from its sign-off run.
+
+The sections below keep release 1.1's figures, measured on its layout.
 
 Changes since release 1.0
 -------------------------

@@ -897,8 +897,12 @@ The override joins ``filtering`` between flops, so the port's path gains at
 most one gate input, and none if synthesis keeps that AND apart. These
 ports are release 1.1's worst setup class (70.7 ps at SS in the project's
 own timing, +80.5 ps at sign-off), but their worst paths run through the
-hash, which the change does not touch. We allow the extra input 10 ps,
-which leaves at least 60 ps in the project's own timing.
+hash, which the change does not touch. The plan allowed the extra input
+10 ps, which would leave at least 60 ps in the project's own timing. On
+the change order's final layout (record "Change order of release 1.2",
+section Timing by class) the worst path into the lookup bit has 362.5 ps
+(364.0 ps in release 1.1), and the ingress class keeps its worst path
+with 72.6 ps (70.7 ps).
 
 Models
 ~~~~~~

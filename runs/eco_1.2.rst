@@ -91,6 +91,20 @@ changed 1,030 cells on nets that met the limits at sign-off in release
 1.1. The stage now holds every cell and net that the change did not touch
 during that repair.
 
+Picture
+-------
+
+.. image:: eco_cells.png
+
+``make eco_picture`` draws the final DEF with the change order's cells
+ringed (build/eco/pnr/7_cones.cells.tsv): the 49 added cells in red, the
+swapped end cell of chain 9 in blue, and the 9 removed gates in black
+where release 1.1 had them. The new cells sit in the south-west, among the
+APB unit, the count filters and the ingress, near the pins of the cones
+that they replace; the branch buffers stand beside their drivers.
+``make eco_picture_bad`` gives the script a table with a cell that the
+layout does not hold, and the script stops without a picture.
+
 Routing
 -------
 
@@ -115,9 +129,6 @@ Timing by class
    * - ingress port to hash, worst (ps)
      - 70.7
      - 72.6
-   * - ``inv_data[59]`` to the lookup bit ``inv_head_q[93]`` (ps)
-     - see note
-     - 362.5
    * - hold, worst over the modes (ps)
      - 15.6
      - 15.6
@@ -128,11 +139,45 @@ Timing by class
      - 327.0
      - 327.0
 
+The worst setup path into each changed register, from the same runs'
+tables (build/paths_1.1 and build/eco/paths, ``func_on``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register (D pin)
+     - release 1.1, setup at SS (ps)
+     - release 1.2, setup at SS (ps)
+     - release 1.2, hold at FF (ps)
+   * - ``u_ingress.inv_head_q[93]`` (the lookup bit)
+     - 364.0, from a bank queue's ``room_two_q``
+     - 362.5, from ``inv_data[59]``
+     - 44.8
+   * - ``u_ingress.inv_spare_q[93]``
+     - 408.6, from ``inv_data[58]``
+     - 405.9, from ``inv_data[58]``
+     - 28.7
+   * - ``u_apb.response_rdata[0]``
+     - 487.5, from the power sequencer
+     - 380.1, from ``command_address[5]``
+     - 43.1
+   * - ``u_apb.response_error``
+     - 514.2, from the reset synchronizer
+     - 463.9, from the reset synchronizer
+     - 53.0
+   * - ``u_apb.force_broadcast`` (new)
+     - none
+     - 621.0, from ``command_address[5]``
+     - 46.4
+
 The lookup bit takes the size compare ANDed with ``filtering`` and the
-override, which are flops, so the override reaches the port's path one gate
-input later only. The worst ingress class runs through the hash, which the
-change does not touch. The release 1.1 figure of the lookup bit's own path
-was not extracted for this record.
+override, and the override is a flop, so the port's path to the lookup bit
+gains one gate input: its worst path lost 1.5 ps and keeps 362.5 ps. The
+worst ingress class runs through the hash, which the change does not
+touch. Its worst path is the same (``fill_data[33]`` to
+``fill_head_q[3]``), and its slack grew by 1.9 ps (70.7 to 72.6 ps); the
+cause of that small gain on frozen cells and wires was not traced. The
+plan's allowance of 10 ps for the extra input was not needed.
 
 Sign-off
 --------
@@ -167,7 +212,6 @@ Not done
 --------
 
 - The release run of release 1.2 from a clean checkout, and its tag.
-- A picture with the change order's cells marked.
 - The reference model is unchanged: it sizes the bank queues and the
   tracker for filtered traffic, and a forced broadcast only takes work
   away from both.

@@ -610,6 +610,76 @@ def draw_legend(canvas, frame):
     canvas.text(f"{bar:.0f} um", (left + right) / 2, y - 16, 13, TEXT, anchor="centre")
 
 
+# CHANGE ORDER MARKS
+# Each cell of the change order's table is marked by a ring: added cells and
+# swapped ones where the DEF places them, removed ones where the start DEF
+# had them. A row that names no placed instance stops the picture, so that a
+# table of another layout is never drawn as if it matched.
+MARK_COLOURS = {"added": (215, 0, 0), "swapped": (0, 70, 220), "removed": (0, 0, 0)}
+
+
+def read_marks(path):
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read the change order's table {path}: {error.strerror}")
+    rows = []
+    with handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t")[:3] != ["change", "instance", "cell"]:
+        fail(f"the change order's table {path} lacks the header change, instance, cell")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) < 3 or not fields[1]:
+            fail(f"the change order's table {path} cannot be read at line {number}: {line[:80]}")
+        rows.append((fields[0], fields[1], fields[2]))
+    return rows
+
+
+def draw_ring(canvas, x, y, radius, colour, line=2):
+    for step in range(72):
+        angle = step * np.pi / 36
+        px, py = x + radius * np.cos(angle), y + radius * np.sin(angle)
+        canvas.fill(px - line / 2, py - line / 2, px + line / 2, py + line / 2, colour)
+
+
+def draw_marks(canvas, frame, design, args):
+    dbu = design.dbu
+    places = {name: (x / dbu, y / dbu) for name, _, x, y, _ in design.components}
+    start = None
+    counts = {}
+    for change, instance, cell in read_marks(args.mark):
+        if change not in MARK_COLOURS:
+            continue
+        if change == "removed":
+            if start is None:
+                if not args.mark_start_def:
+                    fail("the table lists removed cells and no --mark-start-def gives where they stood")
+                start_design = read_def(args.mark_start_def)
+                start = {name: (x / start_design.dbu, y / start_design.dbu)
+                         for name, _, x, y, _ in start_design.components}
+            where = start.get(instance)
+            if instance in places:
+                fail(f"the removed cell {instance} is still placed in {args.def_file}")
+        else:
+            where = places.get(instance)
+        if where is None:
+            fail(f"the {change} cell {instance} of the change order's table is placed in no DEF given")
+        x, y = frame.x(where[0]), frame.y(where[1])
+        draw_ring(canvas, x, y, 7, MARK_COLOURS[change])
+        counts[change] = counts.get(change, 0) + 1
+    if not counts:
+        fail(f"the change order's table {args.mark} marks no cell")
+    top = frame.y(frame.die[1]) + SOUTH_BAND + 6 + 3 * 26 + 36
+    x = MARGIN
+    for change in ("added", "swapped", "removed"):
+        if change in counts:
+            draw_ring(canvas, x + 8, top, 7, MARK_COLOURS[change])
+            canvas.text(f"{change} by the change order: {counts[change]}", x + 22, top, 13, TEXT)
+            x += 390
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw the placement of a DEF with its macros, fence, guides and pins.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
@@ -617,6 +687,10 @@ def main():
     parser.add_argument("--supply", action="append", default=[], metavar="REGION=NET",
                         help="supply net written beside a fence")
     parser.add_argument("--out", required=True, help="PNG to write")
+    parser.add_argument("--mark", help="table of a change order (change, instance, cell): its added and "
+                        "swapped cells are marked where the DEF places them")
+    parser.add_argument("--mark-start-def", help="the change order's start DEF, where its removed cells stood")
+    parser.add_argument("--title", help="title in place of the default one")
     args = parser.parse_args()
 
     # Inputs
@@ -643,7 +717,8 @@ def main():
         core = box if core is None else (min(core[0], box[0]), min(core[1], box[1]),
                                          max(core[2], box[2]), max(core[3], box[3]))
     frame = Frame(die)
-    canvas = Canvas(WIDTH, TITLE_BAND + frame.height + SOUTH_BAND + LEGEND_BAND)
+    mark_band = 30 if args.mark else 0
+    canvas = Canvas(WIDTH, TITLE_BAND + frame.height + SOUTH_BAND + LEGEND_BAND + mark_band)
     canvas.fill(*frame.box(die), DIE_FILL)
     if core:
         canvas.fill(*frame.box(core), CORE_FILL)
@@ -662,8 +737,11 @@ def main():
     sides = pin_sides(design)
     draw_pins(canvas, frame, sides)
     draw_legend(canvas, frame)
+    marked = draw_marks(canvas, frame, design, args) if args.mark else None
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     title = f"dia placement from {os.path.basename(args.def_file)}, die {die_width:.1f} x {die_height:.1f} um"
+    if args.title:
+        title = args.title
     canvas.text(title, MARGIN, TITLE_BAND / 2, 18, TEXT)
 
     # Output
@@ -697,6 +775,9 @@ def main():
     for side, pins in sides.items():
         if pins:
             print(f"placement picture: {len(pins)} pins {side}")
+    if marked:
+        for change, count in marked.items():
+            print(f"placement picture: {count} {change} cells marked")
     print(f"placement picture: {args.out}, {canvas.width} x {canvas.height} pixels, "
           f"{os.path.getsize(args.out) // 1024} kB")
 
