@@ -104,7 +104,8 @@ check_floorplan: $(PNR_DIR)/6_final.odb
 endif
 
 # The checker must reject a layout whose pins sit on the wrong edge, one that
-# it cannot read, and the clock-gate faults below.
+# it cannot read, a routed net on M8 (and leave the one on M7 alone), and
+# the clock-gate faults below.
 check_floorplan_bad: check_clock_gates_bad
 	@mkdir -p $(PNR_DIR)
 	@if CHECK_DEF=tests/cases/pins_wrong_side.def CHECK_ONLY=pins $(OPENROAD) -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
@@ -113,7 +114,13 @@ check_floorplan_bad: check_clock_gates_bad
 	@if CHECK_DEF=tests/cases/missing.def $(OPENROAD) -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_missing.log 2>&1; then \
 	  cat $(PNR_DIR)/check_floorplan_missing.log; echo "the floorplan check passed without its layout"; exit 1; fi
 	@grep -h "^FAIL" $(PNR_DIR)/check_floorplan_missing.log
-	@echo "the floorplan check rejected both bad inputs"
+	@if CHECK_DEF=tests/cases/wires_m8.def CHECK_ONLY=layers $(OPENROAD) -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_wires.log 2>&1; then \
+	  cat $(PNR_DIR)/check_floorplan_wires.log; echo "the floorplan check passed a signal wire on M8"; exit 1; fi
+	@grep -q "^FAIL layers: net fill_valid is routed on M8" $(PNR_DIR)/check_floorplan_wires.log && \
+	  ! grep -q "eg_valid" $(PNR_DIR)/check_floorplan_wires.log || \
+	  { cat $(PNR_DIR)/check_floorplan_wires.log; echo "the floorplan check judged the wires of the bad layout wrongly"; exit 1; }
+	@grep -h "^FAIL" $(PNR_DIR)/check_floorplan_wires.log
+	@echo "the floorplan check rejected all three bad inputs"
 
 # CLOCK GATE FAULTS
 # Copies of the placed layout, each damaged by its script under tests/cases:
