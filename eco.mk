@@ -146,3 +146,31 @@ views_delta_bad:
 	  cat $(ECO_DIR)/views_delta_bad.log; echo "the arc report passed without the earlier models"; exit 1; fi
 	@grep "^FAIL" $(ECO_DIR)/views_delta_bad.log
 	@echo "the arc report refused a folder without models"
+
+# POWER SPLIT
+# The three workloads on the change order's routed netlist and sign-off
+# parasitics, with the patched bench, as release 1.1's were measured.
+.PHONY: eco_power
+eco_power: eco_layout
+	@$(MAKE) --no-print-directory power_baseline POWER_NETLIST=$(ECO_PNR)/6_final.v POWER_DEF=$(ECO_PNR)/6_final.def \
+	  POWER_SPEF=build/signoff/dia_eco/parasitics/TT.spef POWER_VIEWS=build/views POWER_DIR=$(ECO_DIR)/power \
+	  GLS_DIR=$(ECO_DIR)/gls BENCH_FILE=$(ECO_DIR)/tb/dia_tb.sv
+
+# REWIRED NETS
+# The nets whose wiring differs from release 1.1's final DEF, sorted into
+# those that the stage touched and those beyond them, for the record.
+eco_nets_run = python3 scripts/eco_nets.py --start $(ECO_START)/6_final.def --routed $(1) \
+  --final $(ECO_PNR)/6_final.def --cells $(ECO_PNR)/7_cones.cells.tsv \
+  --patches $(ECO_PNR)/6_patches.tsv $(ECO_PNR)/6_repatches.tsv
+
+.PHONY: eco_nets eco_nets_bad
+eco_nets: eco_layout
+	$(call eco_nets_run,$(ECO_PNR)/5_route.def) > $(ECO_PNR)/eco_nets.txt || { cat $(ECO_PNR)/eco_nets.txt; exit 1; }
+	@cat $(ECO_PNR)/eco_nets.txt
+
+# A routed DEF without its nets must stop the report.
+eco_nets_bad:
+	@if $(call eco_nets_run,tests/cases/pins_wrong_side.def) > $(ECO_PNR)/eco_nets_bad.log 2>&1; then \
+	  cat $(ECO_PNR)/eco_nets_bad.log; echo "the net report passed a DEF without wiring"; exit 1; fi
+	@cat $(ECO_PNR)/eco_nets_bad.log
+	@echo "the net report refused a DEF without wiring"

@@ -8,7 +8,7 @@ gets the register, its decode, read-back and output, and ``dia`` gives the
 ingress ``filtering && !force_broadcast``. Release 1.1's RTL, testbench,
 constraints and layout scripts are unchanged, and ``signoff/dia.toml``
 still signs off release 1.1's layout (SIGNOFF PASS, 29 checks, on the
-development build of this session, with the new two-sided outline goal).
+development build, with the new two-sided outline goal).
 
 The figures below are from the development build of commits 27b1231 to
 the head of this record (``make eco_layout``, then sign-off of
@@ -108,11 +108,30 @@ layout does not hold, and the script stops without a picture.
 Routing
 -------
 
-The stage routed 107 nets again: the nets of the new and swapped cells and
-the nets that lost a removed gate. The frozen check counts 108 rerouted
-nets against release 1.1's final DEF. The one beyond the touched ones is
-the net that the deck patch stage patched on the change's new wiring
-(``deck_patches 1`` in the first round).
+The stage routed 107 nets again: every net that reaches a new or swapped
+cell or lost a removed gate. ``make eco_nets`` compares release 1.1's final
+DEF, the stage's routed DEF and the final DEF net by net
+(scripts/eco_nets.py):
+
+.. code-block:: text
+
+   eco_nets: 107 touched nets, 106 of them with new wiring, 1 with the same wiring as at the start
+   eco_nets: 63 nets rewired, 49 new, 9 gone: 121 in all
+   eco_nets: 6 rewired nets beyond the touched ones
+
+Sign-off's frozen check counts the same 121 nets (``nets_rerouted``: the
+63 rewired, the 49 outputs of new cells and the 9 outputs of swept gates).
+The six rewired nets beyond the touched ones are ``_0016_``,
+``u_apb._0506_``, ``u_apb._0511_``, ``u_apb._0528_``,
+``u_count_filter_1._01079_`` and ``u_count_filter_1._01257_``. None reaches
+a changed cell and no deck patch names them; their wiring already differs
+in the stage's routed DEF, so the router changed them in the stage. All six
+run within the x span of the new cells (35 to 99 um), where the detailed
+router, repairing its own markers around the new wires, may take up and
+route a neighbour's wire again: the stage does not hold the untouched nets'
+wires during routing. The touched net ``u_count_filter_1._00063_`` came
+out with its old wiring. The deck patch stage added 2 pieces on one
+touched net (``net5005``) and the second round none.
 
 Timing by class
 ---------------
@@ -182,17 +201,76 @@ plan's allowance of 10 ps for the extra input was not needed.
 Sign-off
 --------
 
-On the layout before the branch buffers (same cones, 38 cells added), a
-run of ``signoff/dia_eco.toml --only frozen,equiv,electrical,goals``
-passed equiv (6 of 6), electrical (19 of 19) and frozen once the
-exceptions were listed (cells_added 39, cells_removed 9, nets_rerouted
-108). The full run with ``--record`` on the final layout was started and
-had not ended when the session stopped, so runs/signoff.csv has no row for
-``dia_eco`` yet and no sign-off figure of the final layout is given here.
-The own scripts on the final layout passed scan_sim, power_sim, bist_sim
-and bist_faults; the other seven had not run (on the earlier layout
-drc_standin, drc_layers, check_clock, check_latency and the floorplan
-check passed).
+``make eco_signoff_run SIGNOFF_FLAGS=--record SIGNOFF_THREADS=8`` on the
+final layout of the development build (the stage as committed at 10eb4ee;
+runs/signoff.csv gained its ``dia_eco`` rows from this run), 31 minutes
+wall:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  grid         9 of 9 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  sdc          30 of 30 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           3 of 3 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_ops_per_kcycle=1500 synth_cells=62403 die_area_um2=45817 core_area_um2=43948 cell_area_um2=12387 wire_length_um=7.3119e+05 power_mw=62.545 period_ns=1.111 setup_slack_ns=0.080919 hold_slack_ns=0.015237 timed_endpoints=1.0673e+05 exceptions=26 excepted_endpoints=600 max_delays_ns=1.111
+   SIGNOFF PASS dia_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check's figures: cells_added 49, cells_moved 0, cells_removed
+9, cells_resized 1 (the swapped end cell of chain 9), nets_rerouted 121.
+Its notes: "placement: frozen.except allows 9 changes" and "clock_tree:
+frozen.except allows 1 changes". The rtl check notes that 3 of 52,328
+compare points rest on 20,000 random cycles (release 1.1: 4 of 52,325).
+Coverage misses the same four lines and two branches as release 1.1 (the
+carry into the upper bytes of a counter in ``dia_apb``), and the mutants
+check catches 29 of 30 and 17 of 20 with the survivors of release 1.1.
+
+``make eco_own_scripts DRC_STANDIN_JOBS=6`` on the same layout, beside the
+sign-off run:
+
+.. code-block:: text
+
+   PASS scan_sim (2 s, exit code 0, log build/checks/own_eco/scan_sim.log)
+   PASS power_sim (99 s, exit code 0, log build/checks/own_eco/power_sim.log)
+   PASS bist_sim (32 s, exit code 0, log build/checks/own_eco/bist_sim.log)
+   PASS bist_faults (16 s, exit code 0, log build/checks/own_eco/bist_faults.log)
+   PASS check_clock (304 s, exit code 0, log build/checks/own_eco/check_clock.log)
+   PASS check_figures (1 s, exit code 0, log build/checks/own_eco/check_figures.log)
+   PASS check_floorplan (59 s, exit code 0, log build/checks/own_eco/check_floorplan.log)
+   PASS check_latency (1 s, exit code 0, log build/checks/own_eco/check_latency.log)
+   PASS check_views (4 s, exit code 0, log build/checks/own_eco/check_views.log)
+
+drc_standin and drc_layers were still running when this part of the
+record was written; their lines follow in a later commit.
 
 Checks of the review findings
 -----------------------------
