@@ -272,6 +272,49 @@ sign-off run:
 drc_standin and drc_layers were still running when this part of the
 record was written; their lines follow in a later commit.
 
+Power
+-----
+
+``make eco_power`` runs the three workloads of release 1.1's power record
+(``make power_split`` for ``peak``, ``sustained`` and ``idle``) on the
+change order's routed netlist, with the typical parasitics of the sign-off
+run above and the patched bench, whose ``peak`` and ``sustained`` runs
+carry no override traffic. The table is runs/power_1.2.tsv. The split's
+own check first failed on this layout: 48 new cells (the cone copies named
+``eco_`` and the branch buffers) matched no unit row. The cone copies now
+count in the row of the unit whose cell they stand for, and the branch
+buffers in a row of their own (``eco_buffers``).
+
+.. list-table:: total and the block's own power (less the macros' 42.0 mW), mW
+   :header-rows: 1
+
+   * - workload
+     - release 1.0.3
+     - release 1.1
+     - release 1.2
+   * - peak
+     - 72.59; own 30.59
+     - 61.67; own 19.67 (35.7% lower)
+     - 61.68; own 19.68 (35.7% lower)
+   * - sustained
+     - 74.86; own 32.86
+     - 65.29; own 23.29 (29.1% lower)
+     - 65.28; own 23.28 (29.2% lower)
+   * - idle, region on
+     - 68.93; own 26.93
+     - 58.04; own 16.04 (40.4% lower)
+     - 58.04; own 16.04 (40.4% lower)
+
+The totals differ from release 1.1's by +12 uW at peak, -7 uW sustained
+and +2 uW idle. The APB unit, which holds the ``CONFIG`` flop and most new
+gates, adds 1.2 uW at peak; the rest is spread over units that the change
+did not touch (the bank queues +6 uW at peak, -4 uW sustained), and its
+cause was not traced. The branch buffers switch only with the reset and
+count under 0.05 uW. Sign-off counts 62.54 mW at ``test=peak``, of which
+42.79 mW for the macros: the block's own 19.76 mW against 30.62 mW for
+release 1.0.3, 35.5% lower, as in release 1.1. The idle target (at least
+40% below release 1.0.3) is still met by 0.4 points.
+
 Checks of the review findings
 -----------------------------
 

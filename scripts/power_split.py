@@ -34,6 +34,7 @@ UNITS = [
     ("port_buffers", "port buffers (input*, output*)", r"(input|output)\d+$"),
     ("scan_enable", "scan-enable buffer tree (scan_en_buffer_*)", r"scan_en_buffer_"),
     ("top_glue", "top-level glue cells (_N_ names, ties)", r"_\d+_(_\d+)?$"),
+    ("eco_buffers", "branch buffers of the release 1.2 change order (eco_branch_*)", r"eco_branch_\d+$"),
     ("physical", "taps, fill, decap (no Liberty power)", None),
 ]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -164,9 +165,15 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# The change order of release 1.2 names its cone copies eco_ and the name of
+# the cell they stand for, so they count in that cell's row.
+ECO_COPY = re.compile(r"^eco_(?!branch_\d+$)")
+
+
 def unit_of(name, cell):
     if PHYSICAL.match(cell):
         return "physical"
+    name = ECO_COPY.sub("", name)
     for unit, _, rule in UNITS:
         if rule and re.match(rule, name):
             return unit
