@@ -83,8 +83,10 @@ $(ECO_GRID_TABLES): $(ECO_PNR)/%: $(ECO_START)/%
 # with the patched RTL and bench where a script reads them.
 ECO_OWN_DIR := build/checks/own_eco
 
-.PHONY: eco_signoff_run eco_own_scripts eco_handoff
-eco_handoff: eco_layout $(ECO_GRID_TABLES)
+.PHONY: eco_signoff_run eco_own_scripts eco_handoff eco_handoff_inputs
+eco_handoff_inputs: eco_layout $(ECO_GRID_TABLES)
+
+eco_handoff: eco_handoff_inputs
 	@$(ECO_MAKE) handoff
 
 eco_signoff_run: eco_handoff views bumps_check

@@ -25,16 +25,28 @@ HANDOFF_FILES := $(HANDOFF_DIR)/dia.gds $(HANDOFF_ABSTRACT) $(HANDOFF_SPEFS) $(H
 # Corners run side by side, one router thread each.
 export HANDOFF_THREADS ?= 1
 
+# Release 1.2 delivers the change order's layout, so from the project's
+# root the hand-off targets and the view check run in its folder
+# (build/eco/pnr, on release 1.1's layout in build/pnr). HANDOFF_FROM=pnr
+# runs them on release 1.1's layout in build/pnr instead.
+HANDOFF_FROM ?= eco
+HANDOFF_DELIVERED := $(if $(ECO_LAYOUT),,$(filter eco,$(HANDOFF_FROM)))
+
 .PHONY: handoff handoff_files handoff_commit
+ifneq ($(HANDOFF_DELIVERED),)
+handoff handoff_commit: eco_handoff_inputs
+	@$(ECO_MAKE) $@
+else
 handoff: $(PNR_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff_files
-
-handoff_files: $(HANDOFF_FILES)
 
 # Only the small text views are committed: the LEF and the Liberty models.
 handoff_commit: handoff
 	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $(HANDOFF_DIR)/dia.lef $(HANDOFF_MODELS) $(HANDOFF_COMMITTED)/
+endif
+
+handoff_files: $(HANDOFF_FILES)
 
 $(HANDOFF_STAMP): FORCE
 	@mkdir -p $(HANDOFF_WORK)
@@ -136,6 +148,10 @@ VIEWS_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 check_views_flat:
 	@$(MAKE) --no-print-directory -s -j $(HANDOFF_JOBS) $(HANDOFF_FLAT)
 
+ifneq ($(HANDOFF_DELIVERED),)
+check_views check_views_bad: eco_handoff_inputs
+	@$(ECO_MAKE) $@
+else
 check_views: check_views_flat
 	$(call run_check,$(CHECKS_DIR)/views.rpt,$(call views,$(VIEWS_DIR)/dia.lef,$(VIEWS_MODELS)))
 
@@ -163,6 +179,7 @@ check_views_bad: check_views_flat
 	  --model $(HANDOFF_WORK)/dia_func_on_ss.written.lib --closed $(CASES)/views_missing.tsv \
 	  --raw $(HANDOFF_WORK)/flat_raw_func_on_ss.tsv --out $(VIEWS_BAD)/bound.lib --header none)
 	@echo "the bound step refused missing flat timing"
+endif
 
 # MODEL WRITER PROBE
 # A buffer, a full adder and a flop whose worst hold path runs from the

@@ -958,8 +958,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views for chip assembly into build/handoff/
-from the routed database, and ``make check_views`` holds them to the
-layout. The LEF and the Liberty models are committed under handoff/, and
+from the routed database of the delivered layout, release 1.2's in
+build/eco/pnr, and ``make check_views`` holds them to that layout
+(``HANDOFF_FROM=pnr`` runs both on release 1.1's layout). The LEF and the Liberty models are committed under handoff/, and
 sign-off's rebuilt check compares them with the ones just built.
 
 .. list-table::
