@@ -13,7 +13,7 @@ development build, with the new two-sided outline goal).
 The figures below are from the development build of commits 27b1231 to
 the head of this record (``make eco_layout``, then sign-off of
 ``signoff/dia_eco.toml`` with ``--record``). The release run of release
-1.2 from a clean checkout has not been made yet.
+1.2 from a clean checkout is the record "Release 1.2".
 
 Changed registers
 -----------------
@@ -269,8 +269,9 @@ sign-off run:
    PASS check_latency (1 s, exit code 0, log build/checks/own_eco/check_latency.log)
    PASS check_views (4 s, exit code 0, log build/checks/own_eco/check_views.log)
 
-drc_standin and drc_layers were still running when this part of the
-record was written; their lines follow in a later commit.
+drc_standin and drc_layers were stopped in the development build, to give
+the cores to the release run, whose own scripts ran all 11 on the same
+layout and passed (record "Release 1.2").
 
 Power
 -----
@@ -332,7 +333,6 @@ Checks of the review findings
 Not done
 --------
 
-- The release run of release 1.2 from a clean checkout, and its tag.
 - The reference model is unchanged: it sizes the bank queues and the
   tracker for filtered traffic, and a forced broadcast only takes work
   away from both.
