@@ -682,8 +682,8 @@ manager has to synchronize it to its own clock.
    drains its bank queues and lookups, closes the clamps, stops the region
    clock and asserts the region reset. ``pm_sleep_ack`` rises one cycle
    after the clamps have closed.
-#. Once ``pm_sleep_ack`` is high, the power manager may switch ``VDD_DIR``
-   off.
+#. Once ``pm_sleep_ack`` has risen, the power manager may switch
+   ``VDD_DIR`` off.
 #. To wake the region, the power manager restores ``VDD_DIR`` and lowers
    ``pm_sleep_req`` only once the rail is stable.
 #. The block starts the region clock, holds the region reset for at least
@@ -737,7 +737,7 @@ invalidate-all waits for ``eg_ready``. In the same run an idle block raised
 drain takes longer, by the time needed to empty the bank queues and the
 lookups in flight.
 
-Three rules follow for the power manager:
+Four rules follow for the power manager:
 
 - ``VDD_DIR`` must never be switched off while ``pm_sleep_ack`` is low, and
   it must be stable before ``pm_sleep_req`` falls.
@@ -745,9 +745,10 @@ Three rules follow for the power manager:
   with ``pm_sleep_req`` low, wakes the region at once. ``VDD_DIR`` must
   therefore be on when ``rst_n`` is released, or ``pm_sleep_req`` must be
   held high until it is.
-- A ``pm_sleep_req`` that rises during a wake or a memory test is answered
-  only after the wake's invalidate-all has left, so the power manager must
-  wait for ``pm_sleep_ack`` however long that takes.
+- ``pm_sleep_req`` must not rise again before ``pm_sleep_ack`` has fallen.
+- A ``pm_sleep_req`` that rises during a memory test is answered only after
+  the wake's invalidate-all has left, so the power manager must wait for
+  ``pm_sleep_ack`` however long that takes.
 
 Resets
 ------
@@ -810,6 +811,11 @@ must be ordered ahead of any egress message that leaves 16 or more cycles
 (``WAKE_GUARD``) after the fill's transfer, and the endpoints must discard
 a translation completion for a request that was outstanding when an
 invalidation naming them and the page arrived, as ATS requires.
+
+No kind-0 message answers an invalidation that ``rst_n`` dropped. The IOMMU
+takes every invalidation outstanding at the block when ``rst_n`` was
+asserted as complete once the invalidate-all that follows the reset has
+completed.
 
 Test
 ----

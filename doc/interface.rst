@@ -81,7 +81,8 @@ Ports
    * - ``pm_sleep_ack``
      - out
      - 1
-     - high while the directory may be (or is) unpowered
+     - high from the end of a drain (or from ``rst_n``) until the cycle
+       after the wake's invalidate-all
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -276,12 +277,14 @@ Requests that meet
 
    * - case
      - outcome
-   * - fill and invalidation of one key in one cycle
-     - the fill is older: the invalidation's lookup sees the fill's
-       endpoint and its message includes it
+   * - fill and invalidation in one cycle, of any keys
+     - the fill is older; for one key, the invalidation's lookup sees the
+       fill's endpoint and its message includes it
    * - fill accepted while an older range is still being split
      - the fill waits (``fill_ready`` may fall) until the range's last page
        is queued, so it is looked up after every page of the range
+   * - fill behind an invalidation that waits for a tracker entry
+     - the fill waits too (``fill_ready`` may fall), in every state
    * - two fills of one key
      - applied in acceptance order; the mask is the OR of both endpoints
    * - invalidations of one key
@@ -368,12 +371,15 @@ invalidation is answered by one message of kind 0 with mask all ones.
 - The guard makes every translation returned for a fill that was dropped
   before the clear ended reach its endpoint before the invalidate-all (see
   Translation replies), so the invalidate-all covers it.
-- A ``pm_sleep_req`` that rises again during the wake sequence is answered
-  once the invalidate-all has left (``FILTER``, then ``DRAIN``).
+- ``pm_sleep_req`` must not rise again before ``pm_sleep_ack`` has fallen.
 - After ``rst_n`` the directory contents are unknown. The sequencer leaves
   reset in ``OFF`` with ``pm_sleep_ack`` high, then runs the wake sequence,
   or, with ``pm_sleep_req`` high, sends one invalidate-all from ``OFF`` and
-  stays there. Either way one invalidate-all follows every ``clk`` reset.
+  stays there. Either way an invalidate-all follows every ``clk`` reset.
+  The request is taken when the settling cycles in ``OFF`` end (with it
+  low, ``WAKE`` is entered 5 edges after the release). An invalidate-all
+  offered from ``OFF`` is sent even if the request falls before it has
+  left, and the wake then sends its own.
 - The fill and invalidation ports decide at acceptance. A request is
   treated by the state in force in the cycle of its transfer: an
   invalidation transferred in the cycle in which egress transfers the
@@ -395,6 +401,7 @@ and fail flags in always-on flops, resets the victim queues' pointers and
 runs the wake sequence from ``WAKE``. A ``pm_sleep_req`` that rises during
 the test is answered once the wake sequence has ended. The engines write
 every macro, so the directory is cleared by the wake sequence afterwards.
+Software waits for ``STATUS.bist_busy`` low before it reads the flags.
 
 On an idle block the engines take 2,561 cycles (the SRAM pairs: ten
 operations on each of 256 words, a read and a write never in one cycle,
@@ -445,7 +452,9 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released on ``clk`` through a
 two-flop synchronizer. ``apb_presetn`` is asserted asynchronously and
-released on ``apb_pclk`` through its own synchronizer.
+released on ``apb_pclk`` through its own synchronizer. ``apb_pclk`` may
+stop between accesses, but it must run during an access and while either
+reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +471,11 @@ released on ``apb_pclk`` through its own synchronizer.
      - ports accept transfers from the first rising edge at which the
        synchronized reset is high; the first cycle after release is
        served like any other. The wake sequence, or the invalidate-all from
-       ``OFF``, follows (see Power sequence); that invalidate-all answers
-       every invalidation accepted before the reset.
+       ``OFF``, follows (see Power sequence). No kind-0 message answers an
+       invalidation that ``rst_n`` dropped. The IOMMU takes every
+       invalidation outstanding at the block when ``rst_n`` was asserted as
+       complete once the invalidate-all that follows the reset has
+       completed.
    * - ``apb_presetn`` low
      - ``apb_pready`` and ``apb_pslverr`` low. The access in progress ends
        without a response. A write whose transfer to the ``clk`` side had
@@ -511,17 +523,21 @@ with ``apb_pslverr``. Writes to read-only registers end with
      - RO
      - 0x20
      - bits 2:0 ``state``, bit 3 ``filtering``, bit 4 ``sleep_req``
-       (synchronized), bit 5 ``sleep_ack``, bit 6 ``bist_busy``
+       (synchronized), bit 5 ``sleep_ack``, bit 6 ``bist_busy`` (from an
+       accepted start until the engines finish)
    * - 0x00C
      - ``BIST``
      - RO
      - 0
-     - bits 5:0 ``done`` per engine, bits 13:8 ``fail`` per engine
+     - bits 5:0 ``done`` per engine, bits 13:8 ``fail`` per engine;
+       cleared when the engines start, all set together when the test ends
    * - 0x010
      - ``WAKE_GUARD``
      - RW
      - 16
-     - bits 7:0, guard in cycles; a write below 16 stores 16
+     - bits 7:0, guard in cycles; bits 31:8 read 0 and ignore writes; a
+       value below 16 in bits 7:0 stores 16; a write also applies to a guard
+       in progress
    * - 0x014
      - ``CONFIG``
      - RW
