@@ -8,6 +8,7 @@ include reports.mk
 include handoff.mk
 include power.mk
 include eco.mk
+include eco_apb.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -179,6 +180,16 @@ $(PNR_DIR)/5_route.stamp: $(PNR_DIR)/4_cts.odb FORCE
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.stamp
 	$(call run_stage,5_route,flow/dia/route.tcl)
+else ifeq ($(ECO_LAYOUT),apb_reset)
+# In the second change order's folder it is release 1.2's final one with
+# the APB bridge's change applied (eco_apb.mk).
+$(PNR_DIR)/5_route.stamp: FORCE
+	$(call stamp,$(LATE_LIBRARY) flow/dia/scan.tcl flow/dia/eco_apb_reset.tcl $(ECO_START)/6_final.def $(ECO_START)/6_final.spef \
+	  $(ECO_START)/scan_chains.tsv $(ECO_START)/scan_summary.tsv $(PNR_SDC_FILES) $(PNR_SDC),start=$(ECO_START))
+
+$(PNR_DIR)/5_route.odb: PNR_STEP_ENV := ECO_START=$(ECO_START)
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.stamp
+	$(call run_stage,5_route,flow/dia/eco_apb_reset.tcl)
 else
 # In the change order's folder the routed database is release 1.1's final
 # one with the change applied (eco.mk); the stages after it run as above.

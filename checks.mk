@@ -116,3 +116,26 @@ wake_sim_bad:
 	@if test "$$(cat $(WAKE_DIR)_bad/status)" = 0; then echo "the wake bench passed a request that never fell"; exit 1; fi
 	@grep -h "WAKE FAIL" $(WAKE_DIR)_bad/sim.log
 	@echo "the wake bench rejected a request that never fell"
+# RESET CAPTURE
+# Flops and clock gate enables that take a reset as data, judged on the
+# synthesized netlist with the test ports at their function-mode values.
+RESET_CAPTURE_DIR = $(CHECKS_DIR)/reset_capture
+RESET_CAPTURE_TIES := scan_en=0 test_mode=0
+RESET_CAPTURE_ALLOW ?=
+
+# Arguments: netlist, table of judged pins.
+reset_capture = python3 scripts/reset_capture.py $(1) --liberty $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS) \
+  $(addprefix --tie ,$(RESET_CAPTURE_TIES)) $(if $(RESET_CAPTURE_ALLOW),--allow $(RESET_CAPTURE_ALLOW)) --details $(2)
+
+.PHONY: reset_capture reset_capture_bad
+reset_capture: eco_apb_synth
+	$(call run_check,$(RESET_CAPTURE_DIR)/reset_capture.rpt,$(call reset_capture,$(APB_ECO_DIR)/syn/dia.synth.v,$(RESET_CAPTURE_DIR)/pins.tsv))
+
+# Release 1.2's bridge took the clk side's reset into its request logic, so
+# the check must fail there and name the request flop.
+reset_capture_bad: eco_synth
+	@mkdir -p $(RESET_CAPTURE_DIR)
+	@if $(call reset_capture,$(ECO_DIR)/syn/dia.synth.v,$(RESET_CAPTURE_DIR)/bad_pins.tsv) > $(RESET_CAPTURE_DIR)/bad.rpt 2>&1; then \
+	  cat $(RESET_CAPTURE_DIR)/bad.rpt; echo "FAIL reset_capture_bad: the check passed release 1.2's netlist"; exit 1; fi
+	@grep -h "^FAIL reset_capture: .*u_apb\.req" $(RESET_CAPTURE_DIR)/bad.rpt || \
+	  { cat $(RESET_CAPTURE_DIR)/bad.rpt; echo "FAIL reset_capture_bad: rejected, but not for the bridge's request"; exit 1; }

@@ -77,25 +77,6 @@ $(ECO_GRID_TABLES): $(ECO_PNR)/%: $(ECO_START)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# SIGN-OFF
-# The change order's configuration on its layout, with the hand-off views
-# written from that layout first. The own scripts run on the same layout,
-# with the patched RTL and bench where a script reads them.
-ECO_OWN_DIR := build/checks/own_eco
-
-.PHONY: eco_signoff_run eco_own_scripts eco_handoff eco_handoff_inputs
-eco_handoff_inputs: eco_layout $(ECO_GRID_TABLES)
-
-eco_handoff: eco_handoff_inputs
-	@$(ECO_MAKE) handoff
-
-eco_signoff_run: eco_handoff views bumps_check
-	signoff run signoff/dia_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dia_eco -j $(SIGNOFF_THREADS)
-
-eco_own_scripts: eco_layout $(ECO_GRID_TABLES)
-	@$(ECO_MAKE) own_scripts DESIGN_JSON=eco/design.json BENCH_FILE=$(ECO_DIR)/tb/dia_tb.sv \
-	  FIGURES_LIMITS=signoff/dia_eco.limits.toml OWN_DIR=$(ECO_OWN_DIR)
-
 # PICTURE
 # The change order's cells on the final layout: added and swapped cells
 # where they stand, removed ones where release 1.1 had them. runs/ keeps a
@@ -125,6 +106,7 @@ eco_picture_bad:
 # 39dceef), read at zero slew and the constraints' load of 4 fF. The table
 # goes to runs/ for the integration notes.
 VIEWS_BASE ?= 39dceef
+VIEWS_DELTA_OUT ?= runs/views_delta_1.2.tsv
 VIEWS_BASE_DIR := $(ECO_DIR)/views_base
 VIEWS_DELTA_MODELS := $(foreach mode,func_on func_off,$(foreach corner,ss tt ff,dia_$(mode)_$(corner).lib))
 views_delta_run = python3 scripts/views_delta.py --old $(1) --new handoff --models $(VIEWS_DELTA_MODELS) \
@@ -138,7 +120,7 @@ views_delta:
 	$(call views_delta_run,$(VIEWS_BASE_DIR)) > $(ECO_DIR)/views_delta.tsv || { cat $(ECO_DIR)/views_delta.tsv; exit 1; }
 	@{ echo "# Written by make views_delta (scripts/views_delta.py): arcs of the hand-off models that moved"; \
 	   echo "# by more than 1 ps from commit $(VIEWS_BASE) to the committed ones, at zero slew and 4 fF."; \
-	   cat $(ECO_DIR)/views_delta.tsv; } > runs/views_delta_1.2.tsv
+	   cat $(ECO_DIR)/views_delta.tsv; } > $(VIEWS_DELTA_OUT)
 	@grep "^views_delta:" $(ECO_DIR)/views_delta.tsv
 
 # A model folder without the models must stop the report.

@@ -791,11 +791,15 @@ Note that the synchronized ``rst_n`` also gates ``fill_ready``,
 without a clock edge. A glitch on ``rst_n`` therefore drops requests and
 messages in flight, and the chip must supply it glitch-free. The ports take
 transfers again from the first rising edge at which the synchronized reset
-is high, two edges after release. In ``test_mode`` each synchronizer is
-bypassed by one kit cell (``AO22x1_ASAP7_75t_R``) and the pins drive the
-domains directly. The region reset is internal and needs nothing from the
-chip. The rules for an APB access that meets a reset are in the interface
-specification, section Resets.
+is high, two edges after release. The APB completion outputs behave the
+same way: in a completing cycle ``apb_pslverr`` rises and ``apb_prdata``
+falls to 0 as soon as ``rst_n`` falls, so a fall that meets the master's
+sampling edge can leave it with a mix of both answers, and software must
+treat every access near a ``clk`` reset as failed. In ``test_mode`` each
+synchronizer is bypassed by one kit cell (``AO22x1_ASAP7_75t_R``) and the
+pins drive the domains directly. The region reset is internal and needs
+nothing from the chip. The rules for an APB access that meets a reset are
+in the interface specification, section Resets.
 
 Root complex
 ------------

@@ -484,9 +484,14 @@ reset is released.
    * - ``apb_presetn`` released
      - a new access may start in the next cycle; it waits (``apb_pready``
        low) until the bridge of the previous access has returned to idle
-   * - APB access while ``rst_n`` is low, or interrupted by it
+   * - APB access while ``rst_n`` is low, or interrupted by it at any time
+       up to its completing edge
      - ends with ``apb_pready`` and ``apb_pslverr`` high; reads return 0; a
        write may or may not have taken effect if ``rst_n`` fell during it
+   * - APB access after ``rst_n`` is released
+     - one whose access phase begins before the fourth rising edge of
+       ``apb_pclk`` after the release ends as while ``rst_n`` is low; later
+       ones are served
    * - ``rst_n`` during the memory test
      - the test is abandoned, its flags read 0, and the wake sequence follows
 
