@@ -96,12 +96,14 @@ ifndef ECO_LAYOUT
 check_floorplan: $(PNR_DIR)/3_detail_place.odb
 	$(OPENROAD) -exit scripts/check_floorplan.tcl
 else
-# The change order keeps release 1.1's placement. Utilization is judged on
-# release 1.1's placed database, for which its bounds are written, and the
-# other checks on the change order's final layout.
+# A change order keeps release 1.1's placement. Utilization is judged on
+# release 1.1's placed database (PLACED_DIR), for which its bounds are
+# written, and the other checks on the change order's final layout.
+PLACED_DIR ?= $(ECO_START)
+
 check_floorplan: $(PNR_DIR)/6_final.odb
 	CHECK_DEF=$(PNR_DIR)/6_final.def CHECK_ONLY=$(ECO_FLOORPLAN_CHECKS) $(OPENROAD) -exit scripts/check_floorplan.tcl
-	PNR_BUILD=$(ECO_START) CHECK_ONLY=utilization $(OPENROAD) -exit scripts/check_floorplan.tcl
+	PNR_BUILD=$(PLACED_DIR) CHECK_ONLY=utilization $(OPENROAD) -exit scripts/check_floorplan.tcl
 endif
 
 # The checker must reject a layout whose pins sit on the wrong edge, one that

@@ -35,7 +35,7 @@ eco_apb_synth: eco_apb_sources
 # The stage runs on release 1.2's final database, then fill, deck patches,
 # the final stage and the GDS as in the first change order's folder.
 APB_ECO_PNR := $(APB_ECO_DIR)/pnr
-APB_ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=apb_reset PNR_DIR=$(APB_ECO_PNR) ECO_START=$(ECO_PNR)
+APB_ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=apb_reset PNR_DIR=$(APB_ECO_PNR) ECO_START=$(ECO_PNR) PLACED_DIR=$(PNR_DIR)
 
 .PHONY: eco_apb_layout
 eco_apb_layout: eco_layout

@@ -13,18 +13,18 @@ gds = "build/eco_apb/pnr/6_final.gds"
 # FROZEN
 # The start is release 1.2's final routed layout as make builds it.
 # Exceptions:
-# - the 32 inverters that drove apb_prdata and the gate of apb_pslverr,
-#   replaced by the gates that qualify them with the clk side's reset
+# - u_apb._1448_: the AND gate of apb_pslverr, replaced by the gate that
+#   also raises it while the clk side is down
 # - the two flops of u_apb.u_clk_side_sync, new sinks on an ungated leaf of
 #   the apb_pclk tree
 [frozen]
 start = "build/eco/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_apb._1408_", "u_apb._1409_", "u_apb._1410_", "u_apb._1411_", "u_apb._1412_", "u_apb._1413_", "u_apb._1414_", "u_apb._1415_", "u_apb._1721_", "u_apb._1722_", "u_apb._1723_", "u_apb._1724_", "u_apb._1725_", "u_apb._1726_", "u_apb._1727_", "u_apb._1728_", "u_apb._1729_", "u_apb._1730_", "u_apb._1731_", "u_apb._1732_", "u_apb._1733_", "u_apb._1734_", "u_apb._1735_", "u_apb._1736_", "u_apb._1416_", "u_apb._1417_", "u_apb._1418_", "u_apb._1419_", "u_apb._1420_", "u_apb._1421_", "u_apb._1422_", "u_apb._1423_", "u_apb._1448_", "u_apb.u_clk_side_sync.first_stage$_SDFF_PP1_", "u_apb.u_clk_side_sync.q$_SDFF_PP1_"]
-reason = "a change order on release 1.2's routed block: the replaced output gates of the APB bridge and the two new synchronizer flops on the apb_pclk tree, each named above"
+except = ["u_apb._1448_", "u_apb.u_clk_side_sync.first_stage$_SDFF_PP1_", "u_apb.u_clk_side_sync.q$_SDFF_PP1_"]
+reason = "a change order on release 1.2's routed block: the replaced gate of apb_pslverr and the two new synchronizer flops on the apb_pclk tree, each named above"
 
 # CHANGE ORDER
-# Goals on the frozen figures. The removed cells are the replaced gates.
+# Goals on the frozen figures. The removed cell is the replaced gate.
 [[goal]]
 figure = "cells_added"
 max = 150
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 33
+max = 1
 
 [[goal]]
 figure = "nets_rerouted"

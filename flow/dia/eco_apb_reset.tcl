@@ -137,39 +137,53 @@ dict set touched_nets [$raw getName] 1
 
 # COMPLETION
 # Each read data output is the register's bit with the clk side up, and
-# apb_pslverr is also high on a completion while the clk side is down. The
-# inverters and the AND gate that drove these outputs are replaced.
+# apb_pslverr is also high on a completion while the clk side is down. A
+# NOR gate of the register's inverted output takes the place of the
+# inverter at each read data buffer; the inverter stays, since it also
+# feeds the register's hold path. The AND gate of apb_pslverr drives its
+# buffer alone and is replaced.
 set down [new_net eco_net_clk_side_down]
 add_cell NAND2x1_ASAP7_75t_R eco_clk_side_down [list A $running B $raw Y $down]
 
-proc output_gate {port} {
+proc output_buffer {port} {
   set net [[[block] findBTerm $port] getNet]
   set driver [net_driver $net]
   if {$driver eq "" || ![is_buffer [$driver getInst]]} {
     error "eco: $port is not driven by an output buffer"
   }
-  set gate [net_driver [[[$driver getInst] findITerm A] getNet]]
+  return [$driver getInst]
+}
+
+proc buffer_gate {buffer} {
+  set gate [net_driver [[$buffer findITerm A] getNet]]
   if {$gate eq ""} {
-    error "eco: the buffer of $port has no driver"
+    error "eco: [$buffer getName] has no driver"
   }
   return [$gate getInst]
 }
 
 for {set bit 0} {$bit < 32} {incr bit} {
-  set gate [output_gate "apb_prdata\[$bit\]"]
-  if {![string match INV* [[$gate getMaster] getName]]} {
-    error "eco: apb_prdata\[$bit\] is driven by [[$gate getMaster] getName]"
+  set buffer [output_buffer "apb_prdata\[$bit\]"]
+  set inverter [buffer_gate $buffer]
+  if {![string match INV* [[$inverter getMaster] getName]]} {
+    error "eco: apb_prdata\[$bit\] is driven by [[$inverter getMaster] getName]"
   }
-  set data_n [[$gate findITerm A] getNet]
-  replace_cell [$gate getName] NOR2x1_ASAP7_75t_R "eco_prdata_$bit" [list A $data_n B $down]
+  set data_n [[$inverter findITerm A] getNet]
+  set gated [new_net "eco_net_prdata_$bit"]
+  dict set touched_nets [[[$inverter findITerm Y] getNet] getName] 1
+  add_cell NOR2x1_ASAP7_75t_R "eco_prdata_$bit" [list A $data_n B $down Y $gated]
+  [$buffer findITerm A] connect $gated
 }
 
-set error_gate [output_gate apb_pslverr]
-set ready_gate [output_gate apb_pready]
+set error_gate [buffer_gate [output_buffer apb_pslverr]]
+set ready_gate [buffer_gate [output_buffer apb_pready]]
 foreach gate [list $error_gate $ready_gate] {
   if {![string match AND2* [[$gate getMaster] getName]] || [[$gate findITerm B] getNet] ne $apb_reset_n} {
     error "eco: [$gate getName] is not the AND of a completion flop and the APB reset"
   }
+}
+if {[llength [[[$error_gate findITerm Y] getNet] getITerms]] != 2} {
+  error "eco: [$error_gate getName] drives more than the buffer of apb_pslverr"
 }
 set error_q [[$error_gate findITerm A] getNet]
 set ready_q [[$ready_gate findITerm A] getNet]
