@@ -10,18 +10,53 @@ fenced from 12.960 to 249.318 um in x and 78.705 to 172.530 um in y. The
 rest of the block, the four victim-queue register files included, is on the
 always-on ``VDD``. Both rails share ``VSS``.
 
-Release 1.2 is a change order on release 1.1's routed layout: it adds the
-``CONFIG`` register (interface specification, section Broadcast override)
-and keeps the ports, pins, outline, bumps, placement and clock tree. Its
-layout is built in build/eco/pnr, and the hand-off views in handoff/ are
-written from it. The section Changes since release 1.1 lists what changed
-for the chip. The other sections describe the routed layout of release 1.1
-in build/pnr, whose DEF has the SHA-256
+The delivered layout is a second change order, on release 1.2's routed
+layout: it makes the APB bridge read the ``clk`` side's reset through a
+synchronizer and end an access that ``rst_n`` cuts with an error (interface
+specification, section Resets). Release 1.2 is itself a change order on
+release 1.1's routed layout, which added the ``CONFIG`` register (section
+Broadcast override). Both keep the ports, pins, outline, bumps, placement
+and clock tree. The delivered layout is built in build/eco_apb/pnr, and the
+hand-off views in handoff/ are written from it. The sections Changes since
+release 1.2 and Changes since release 1.1 list what changed for the chip.
+The other sections describe the routed layout of release 1.1 in build/pnr,
+whose DEF has the SHA-256
 45dff58d7be94220aff3baa10b35aac4b321c3b39a4cacd20cf2d835deb922f7. A clean
 build of commit 39dceef (tag v1.1) gives this DEF. Release 1.1 keeps the
 RTL of release 1.0 and turns the register enables into clock gates in
 synthesis, which takes back power and area. Each figure names the run that
 gave it, and the runs are listed at the end.
+
+Changes since release 1.2
+-------------------------
+
+The change touches the APB bridge alone. For the chip:
+
+- APB behaviour. An access that ``rst_n`` interrupts, up to its completing
+  edge, ends with ``apb_pslverr`` and read data 0, and an access whose
+  access phase begins before the fourth rising edge of ``apb_pclk`` after
+  ``rst_n``'s release ends the same way (section Resets below, and the
+  interface specification). Accesses away from a ``clk`` reset are served
+  as before.
+- Pins, outline and bumps. None moved: the hand-off LEF equals release
+  1.1's byte for byte.
+- Test. Two flops join the ``apb_pclk`` chain 8, which grows from 58 to 60
+  flops, in the middle of the chain. Its polarity at ``scan_out[8]`` is
+  kept, but test patterns must be written again from
+  build/eco_apb/pnr/scan_chains.tsv.
+- Timing arcs. Against release 1.2's models, at zero slew and 4 fF (``make
+  eco_apb_views_delta``, table runs/views_delta_apb.tsv): the late
+  clock-to-output arcs of ``apb_prdata`` grow by up to 331 ps at SS
+  (213 ps at TT, 149 ps at FF) and those of ``apb_pslverr`` by up to
+  216 ps, through the gate that shows the ``clk`` side's reset, which
+  leaves them near 530 ps against the 4.5 ns budget of the APB outputs;
+  the early arcs of ``apb_prdata`` fall by up to 46 ps at SS;
+  ``apb_pready`` leaves up to 21 ps later and ``scan_out[8]`` up to 9 ps
+  later; two setup arcs of ``scan_in[3]`` move by up to 1.9 ps. Every
+  other arc of the six models moved by 1 ps or less.
+- Power and IR. Two flops and 39 gates are added, one repair buffer
+  besides, and one gate removed, in a block of 77,256 logic cells. The
+  figures are given in the README's targets table.
 
 Changes since release 1.1
 -------------------------

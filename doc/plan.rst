@@ -555,6 +555,13 @@ Resets
   synchronized ``rst_n``, which asserts asynchronously. They fall as soon as
   the reset is asserted, and no port takes a transfer that the same edge
   clears.
+- Because a synchronized reset asserts without a clock edge, a flop takes it
+  as data only if the same reset also resets that flop; otherwise two flops
+  can catch the fall at different edges. The APB side therefore reads the
+  ``clk`` side's reset through a further two-flop synchronizer, and its
+  completion outputs take the unsynchronized view as well, so that a fall in
+  the completing cycle still ends the access with an error. ``make
+  reset_capture`` checks the rule on the synthesized netlist.
 - The region has a separate synchronous reset from the sequencer. It is
   asserted while the region clock is stopped and for at least two region
   clock cycles after the clock starts.
