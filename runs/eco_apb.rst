@@ -301,6 +301,24 @@ Each total is 0.3 uW above release 1.2's, of which 0.2 uW in the APB unit.
 Sign-off counts 62.545 mW at ``test=peak`` (release 1.2: 62.545), of
 which 42.79 mW for the macros.
 
+Rebuild
+-------
+
+A fresh clone of commit 9da8d80, in an empty build folder, ran ``make
+synth`` and ``make eco_apb_layout`` (46 minutes wall, beside the other
+runs): release 1.1's, release 1.2's and this change's routed netlists and
+DEFs came out equal to the development build's, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - build/eco_apb/pnr/6_final.v
+     - 25dc1891c50e05514eb1d368f686a337bfcf9284220dd46e216a9c7219df614a
+   * - build/eco_apb/pnr/6_final.def
+     - c4b3e335dea61fa32b270f2412d217cee0aecf800d198bdbaa233a43b2aced19
+
 Not done
 --------
 
