@@ -62,10 +62,10 @@ eco_handoff_inputs: eco_apb_layout $(APB_ECO_GRID_TABLES)
 eco_handoff: eco_handoff_inputs
 	@$(APB_ECO_MAKE) handoff
 
-eco_signoff_run: eco_handoff views bumps_check
+eco_signoff_run: eco_handoff eco_apb_synth views bumps_check
 	signoff run signoff/dia_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dia_eco -j $(SIGNOFF_THREADS)
 
-eco_own_scripts: eco_apb_layout $(APB_ECO_GRID_TABLES)
+eco_own_scripts: eco_apb_layout eco_apb_sources $(APB_ECO_GRID_TABLES)
 	@$(APB_ECO_MAKE) own_scripts DESIGN_JSON=eco/apb_reset/design.json BENCH_FILE=$(APB_ECO_DIR)/tb/dia_tb.sv \
 	  FIGURES_LIMITS=signoff/dia_eco.limits.toml OWN_DIR=$(ECO_OWN_DIR)
 
