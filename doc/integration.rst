@@ -1003,10 +1003,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views for chip assembly into build/handoff/
-from the routed database of the delivered layout, release 1.2's in
-build/eco/pnr, and ``make check_views`` holds them to that layout
-(``HANDOFF_FROM=pnr`` runs both on release 1.1's layout). The LEF and the Liberty models are committed under handoff/, and
-sign-off's rebuilt check compares them with the ones just built.
+from the routed database of the delivered layout in build/eco_apb/pnr,
+and ``make check_views`` holds them to that layout (``HANDOFF_FROM=pnr``
+runs both on release 1.1's layout). The LEF and the Liberty models are
+committed under handoff/, and sign-off's rebuilt check compares them with
+the ones just built.
 
 .. list-table::
    :header-rows: 1
