@@ -319,11 +319,33 @@ DEFs came out equal to the development build's, byte for byte.
    * - build/eco_apb/pnr/6_final.def
      - c4b3e335dea61fa32b270f2412d217cee0aecf800d198bdbaa233a43b2aced19
 
+The same clone, pulled to commit 635d086 (which adds the sources and the
+synthesized netlist of this change to the prerequisites of its sign-off
+run, missing until then), then ran the three parts of ``make signoff``
+side by side at the release bars: ``make eco_signoff_run
+SIGNOFF_FLAGS=--release`` (39 minutes), ``make signoff_run
+SIGNOFF_FLAGS=--release`` (59 minutes) and ``make eco_own_scripts`` (56
+minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS dia_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS dia: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OWN SCRIPTS PASS: 11 of 11
+   pass drc_standin: 486 of 486 windows judged, 269647 markers of 11 rules, 0 outside the 14 stock rules
+   pass drc_layers: 54013 markers of 35 rules, 0 outside the stock rules, 151 s
+
+The ``dia_eco`` figures equal the development build's to the last digit,
+and its rebuilt check found the committed hand-off views equal to those
+built in the clone. This is not the single ``make signoff`` command of a
+release run, and no release was made.
+
 Not done
 --------
 
-- No release run from a clean checkout (``make signoff
-  SIGNOFF_FLAGS=--release``) was made of this change.
+- No release was made of this change, and ``make signoff`` was not run as
+  one command; its three parts ran side by side in a fresh clone (section
+  Rebuild).
 - ``make paths_report`` (timing by class) was not run on this layout.
 - The reference model and ``make model`` were not run again; the change
   does not touch the protocol or the pipelines that they model.
