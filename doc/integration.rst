@@ -35,8 +35,9 @@ The change touches the APB bridge alone. For the chip:
 - APB behaviour. An access that ``rst_n`` interrupts, up to its completing
   edge, ends with ``apb_pslverr`` and read data 0, and an access whose
   access phase begins before the fourth rising edge of ``apb_pclk`` after
-  ``rst_n``'s release ends the same way (section Resets below, and the
-  interface specification). Accesses away from a ``clk`` reset are served
+  ``rst_n``'s release ends the same way, or may be served where
+  ``apb_presetn`` was released in the same ``apb_pclk`` cycle or later
+  (section Resets below, and the interface specification). Accesses away from a ``clk`` reset are served
   as before.
 - Pins, outline and bumps. None moved: the hand-off LEF equals release
   1.1's byte for byte.

@@ -490,8 +490,9 @@ reset is released.
        write may or may not have taken effect if ``rst_n`` fell during it
    * - APB access after ``rst_n`` is released
      - one whose access phase begins before the fourth rising edge of
-       ``apb_pclk`` after the release ends as while ``rst_n`` is low; later
-       ones are served
+       ``apb_pclk`` after the release ends as while ``rst_n`` is low, or,
+       where ``apb_presetn`` was released in the same ``apb_pclk`` cycle or
+       later, may be served; later ones are served
    * - ``rst_n`` during the memory test
      - the test is abandoned, its flags read 0, and the wake sequence follows
 
