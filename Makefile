@@ -9,6 +9,7 @@ include handoff.mk
 include power.mk
 include eco.mk
 include eco_apb.mk
+include eco_outputs.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -192,6 +193,16 @@ $(PNR_DIR)/5_route.stamp: FORCE
 $(PNR_DIR)/5_route.odb: PNR_STEP_ENV := ECO_START=$(ECO_START)
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.stamp
 	$(call run_stage,5_route,flow/dia/eco_apb_reset.tcl)
+else ifeq ($(ECO_LAYOUT),apb_outputs)
+# In the third change order's folder it is the second one's final database
+# with the APB outputs' change applied (eco_outputs.mk).
+$(PNR_DIR)/5_route.stamp: FORCE
+	$(call stamp,$(LATE_LIBRARY) flow/dia/eco_apb_outputs.tcl $(ECO_START)/6_final.def $(ECO_START)/6_final.spef \
+	  $(ECO_START)/scan_chains.tsv $(ECO_START)/scan_summary.tsv $(PNR_SDC_FILES) $(PNR_SDC),start=$(ECO_START))
+
+$(PNR_DIR)/5_route.odb: PNR_STEP_ENV := ECO_START=$(ECO_START)
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.stamp
+	$(call run_stage,5_route,flow/dia/eco_apb_outputs.tcl)
 else
 # In the change order's folder the routed database is release 1.1's final
 # one with the change applied (eco.mk); the stages after it run as above.

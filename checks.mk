@@ -128,8 +128,8 @@ reset_capture = python3 scripts/reset_capture.py $(1) --liberty $(ASAP7_SS_LIBS)
   $(addprefix --tie ,$(RESET_CAPTURE_TIES)) $(if $(RESET_CAPTURE_ALLOW),--allow $(RESET_CAPTURE_ALLOW)) --details $(2)
 
 .PHONY: reset_capture reset_capture_bad
-reset_capture: eco_apb_synth
-	$(call run_check,$(RESET_CAPTURE_DIR)/reset_capture.rpt,$(call reset_capture,$(APB_ECO_DIR)/syn/dia.synth.v,$(RESET_CAPTURE_DIR)/pins.tsv))
+reset_capture: eco_outputs_synth
+	$(call run_check,$(RESET_CAPTURE_DIR)/reset_capture.rpt,$(call reset_capture,$(OUT_ECO_DIR)/syn/dia.synth.v,$(RESET_CAPTURE_DIR)/pins.tsv))
 
 # Release 1.2's bridge took the clk side's reset into its request logic, so
 # the check must fail there and name the request flop.
@@ -139,3 +139,35 @@ reset_capture_bad: eco_synth
 	  cat $(RESET_CAPTURE_DIR)/bad.rpt; echo "FAIL reset_capture_bad: the check passed release 1.2's netlist"; exit 1; fi
 	@grep -h "^FAIL reset_capture: .*u_apb\.req" $(RESET_CAPTURE_DIR)/bad.rpt || \
 	  { cat $(RESET_CAPTURE_DIR)/bad.rpt; echo "FAIL reset_capture_bad: rejected, but not for the bridge's request"; exit 1; }
+
+# RESET OUTPUTS
+# Output ports that a reset changes through logic, by interface. One fall
+# may change one output of each interface without a clock edge.
+RESET_OUTPUTS_DIR = $(CHECKS_DIR)/reset_outputs
+reset_outputs = python3 scripts/reset_capture.py $(1) --judge outputs --interfaces tests/cases/port_interfaces.tsv \
+  --liberty $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS) $(addprefix --tie ,$(RESET_CAPTURE_TIES))
+
+.PHONY: reset_outputs reset_outputs_routed reset_outputs_bad reset_outputs_routed_bad
+reset_outputs: eco_outputs_synth
+	$(call run_check,$(RESET_OUTPUTS_DIR)/synth.rpt,$(call reset_outputs,$(OUT_ECO_DIR)/syn/dia.synth.v))
+
+# The routed netlist of the layout in PNR_DIR, one of the own scripts of
+# the delivered layout's sign-off.
+reset_outputs_routed:
+	$(call run_check,$(RESET_OUTPUTS_DIR)/routed.rpt,$(call reset_outputs,$(PNR_DIR)/6_final.v))
+
+# The APB bridge change let one fall of rst_n reach apb_pslverr and every
+# bit of apb_prdata, and one fall of apb_presetn both apb_pready and
+# apb_pslverr, so the check must fail on its netlists for both.
+define reset_outputs_bad_run
+	@mkdir -p $(RESET_OUTPUTS_DIR)
+	@if $(call reset_outputs,$(1)) > $(2) 2>&1; then cat $(2); echo "FAIL reset_outputs_bad: the check passed $(1)"; exit 1; fi
+	@grep -h "^FAIL reset_outputs: .*apb_presetn reaches 2 apb outputs; rst_n reaches 33 apb outputs" $(2) || \
+	  { cat $(2); echo "FAIL reset_outputs_bad: $(1) rejected, but not for the APB outputs"; exit 1; }
+endef
+
+reset_outputs_bad: eco_apb_synth
+	$(call reset_outputs_bad_run,$(APB_ECO_DIR)/syn/dia.synth.v,$(RESET_OUTPUTS_DIR)/bad_synth.rpt)
+
+reset_outputs_routed_bad:
+	$(call reset_outputs_bad_run,$(APB_ECO_PNR)/6_final.v,$(RESET_OUTPUTS_DIR)/bad_routed.rpt)

@@ -53,7 +53,7 @@ ci_function:
 
 # The delivered change order's patched design and bench, built by make.
 ci_eco_function:
-	@$(MAKE) --no-print-directory eco_apb_sources
+	@$(MAKE) --no-print-directory eco_outputs_sources
 	$(call signoff_run,ci_eco_function,--only lock$(comma)design$(comma)bench,signoff/dia_eco.toml)
 
 ci_synth: synth
@@ -76,15 +76,15 @@ ci_early:
 ci_floorplan:
 	@$(MAKE) --no-print-directory check_floorplan check_floorplan_bad
 
-# The project's own figure, latency, wake, memory-fault, reset capture and
-# APB reset checks, on the placed design, the synthesized netlists and the
-# RTL, each with its bad inputs.
+# The project's own figure, latency, wake, memory-fault, reset capture,
+# reset output and APB reset checks, on the placed design, the synthesized
+# netlists and the RTL, each with its bad inputs.
 ci_checks:
 	@$(MAKE) --no-print-directory place
 	@$(MAKE) --no-print-directory check_figures FIGURES_DEF=$(PNR_DIR)/3_detail_place.def
 	@$(MAKE) --no-print-directory check_figures_bad check_latency check_latency_bad bumps_check
 	@$(MAKE) --no-print-directory wake_sim wake_sim_bad bist_faults bist_faults_bad
-	@$(MAKE) --no-print-directory reset_capture reset_capture_bad eco_apb_bench eco_apb_bench_bad
+	@$(MAKE) --no-print-directory reset_capture reset_capture_bad reset_outputs reset_outputs_bad eco_apb_bench eco_apb_bench_bad
 
 # GATE
 # The gate runs at the end of global placement, and here again on the

@@ -25,9 +25,9 @@ HANDOFF_FILES := $(HANDOFF_DIR)/dia.gds $(HANDOFF_ABSTRACT) $(HANDOFF_SPEFS) $(H
 # Corners run side by side, one router thread each.
 export HANDOFF_THREADS ?= 1
 
-# The delivered layout is the second change order's, so from the project's
+# The delivered layout is the third change order's, so from the project's
 # root the hand-off targets and the view check run in its folder
-# (build/eco_apb/pnr, on release 1.2's layout in build/eco/pnr).
+# (build/eco_outputs/pnr, on the layout in build/eco_apb/pnr).
 # HANDOFF_FROM=pnr runs them on release 1.1's layout in build/pnr instead.
 HANDOFF_FROM ?= eco
 HANDOFF_DELIVERED := $(if $(ECO_LAYOUT),,$(filter eco,$(HANDOFF_FROM)))
@@ -35,7 +35,7 @@ HANDOFF_DELIVERED := $(if $(ECO_LAYOUT),,$(filter eco,$(HANDOFF_FROM)))
 .PHONY: handoff handoff_files handoff_commit
 ifneq ($(HANDOFF_DELIVERED),)
 handoff handoff_commit: eco_handoff_inputs
-	@$(APB_ECO_MAKE) $@
+	@$(OUT_ECO_MAKE) $@
 else
 handoff: $(PNR_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff_files
@@ -150,7 +150,7 @@ check_views_flat:
 
 ifneq ($(HANDOFF_DELIVERED),)
 check_views check_views_bad: eco_handoff_inputs
-	@$(APB_ECO_MAKE) $@
+	@$(OUT_ECO_MAKE) $@
 else
 check_views: check_views_flat
 	$(call run_check,$(CHECKS_DIR)/views.rpt,$(call views,$(VIEWS_DIR)/dia.lef,$(VIEWS_MODELS)))

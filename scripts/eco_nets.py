@@ -4,7 +4,7 @@
 The start DEF, the change order's routed DEF (after its routing stage) and
 its final DEF are compared net by net, the wiring of each net as the DEF
 writes it. A net is touched when it reaches a cell that the change order's
-table lists as added, repaired, swapped or resized in the final DEF, or reached a
+table lists as added, repaired, swapped, resized or reconnected in the final DEF, or reached a
 removed one in the start DEF. The report gives the nets whose wiring
 differs from the start, those that are new or gone, and each rewired net
 that is not touched, with the stage that changed it (the routing stage, or
@@ -84,7 +84,7 @@ def read_cells(path):
     cells = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) < 3 or fields[0] not in ("added", "repair", "removed", "swapped", "resized"):
+        if len(fields) < 3 or fields[0] not in ("added", "repair", "removed", "swapped", "resized", "reconnected"):
             fail(f"{path} cannot be read at line {number}: {line[:80]}")
         cells[fields[1]] = fields[0]
     if not cells:

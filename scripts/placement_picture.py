@@ -611,11 +611,11 @@ def draw_legend(canvas, frame):
 
 
 # CHANGE ORDER MARKS
-# Each cell of the change order's table is marked by a ring: added cells and
-# swapped ones where the DEF places them, removed ones where the start DEF
-# had them. A row that names no placed instance stops the picture, so that a
+# Each cell of the change order's table is marked by a ring: added, swapped
+# and reconnected cells where the DEF places them, removed ones where the
+# start DEF had them. A row that names no placed instance stops the picture, so that a
 # table of another layout is never drawn as if it matched.
-MARK_COLOURS = {"added": (215, 0, 0), "swapped": (0, 70, 220), "removed": (0, 0, 0)}
+MARK_COLOURS = {"added": (215, 0, 0), "swapped": (0, 70, 220), "reconnected": (0, 150, 60), "removed": (0, 0, 0)}
 
 
 def read_marks(path):
@@ -672,7 +672,7 @@ def draw_marks(canvas, frame, design, args):
         fail(f"the change order's table {args.mark} marks no cell")
     top = frame.y(frame.die[1]) + SOUTH_BAND + 6 + 3 * 26 + 36
     x = MARGIN
-    for change in ("added", "swapped", "removed"):
+    for change in ("added", "swapped", "reconnected", "removed"):
         if change in counts:
             draw_ring(canvas, x + 8, top, 7, MARK_COLOURS[change])
             canvas.text(f"{change} by the change order: {counts[change]}", x + 22, top, 13, TEXT)

@@ -126,6 +126,51 @@ def register_group(name):
     return (module, re.sub(r"\[\d+\]", "", rest.split("$")[0])) if rest else ("(top)", re.sub(r"\[\d+\]", "", module.split("$")[0]))
 
 
+# OUTPUTS
+# A reset's fall may change one output of each interface through logic.
+# Outputs that one asynchronous fall changes through paths of their own
+# settle at different moments, so a receiver's edge can catch some changed
+# and some not.
+def judge_outputs(arguments, design, roots):
+    interfaces = []
+    try:
+        lines = open(arguments.interfaces).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {arguments.interfaces}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if line.strip() and not line.startswith("#"):
+            name, *patterns = line.split()
+            if not patterns:
+                fail(f"{arguments.interfaces}:{number}: the interface '{name}' has no port pattern")
+            interfaces.append((name, patterns))
+    interface_of = {}
+    for port in design.netlist.outputs:
+        names = [name for name, patterns in interfaces if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)]
+        if len(names) != 1:
+            fail(f"the output {port} belongs to {len(names)} interfaces of {arguments.interfaces}, not one")
+        interface_of[port] = names[0]
+
+    reached = defaultdict(set)
+    for root in roots:
+        for port in root["ports"]:
+            reached[(root["source"], interface_of[port])].add(port)
+    print(f"netlist: {arguments.netlist}")
+    print(f"outputs that a reset changes through logic, by reset and interface ({len(design.netlist.outputs)} outputs)")
+    table = [("reset", "interface", "outputs", "reached")]
+    for (source, interface), ports in sorted(reached.items()):
+        names = sorted(ports)
+        table.append((source, interface, str(len(names)), ", ".join(names[:4]) + (f" and {len(names) - 4} more" if len(names) > 4 else "")))
+    widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+    print("\n" + "\n".join("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in table))
+    print()
+    bad = [f"{source} reaches {len(ports)} {interface} outputs" for (source, interface), ports in sorted(reached.items()) if len(ports) > 1]
+    figures = f"{len(reached)} pairs of reset and interface, {sum(len(ports) for ports in reached.values())} outputs reached"
+    if bad:
+        print(f"FAIL reset_outputs: {figures}; {'; '.join(bad)}")
+        sys.exit(1)
+    print(f"pass reset_outputs: {figures}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flops and clock gate enables that sample a net which a reset changes without a clock edge")
     parser.add_argument("netlist", help="synthesized netlist, one flat module of kit cells")
@@ -136,7 +181,12 @@ def main():
     parser.add_argument("--rounds", type=int, default=20)
     parser.add_argument("--width", type=int, default=2048)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--judge", choices=("capture", "outputs"), default="capture",
+                        help="capture: flops and enables that take a reset as data; outputs: output ports that a reset changes through logic")
+    parser.add_argument("--interfaces", help="TSV of interface names and their port patterns, for --judge outputs")
     arguments = parser.parse_args()
+    if arguments.judge == "outputs" and not arguments.interfaces:
+        fail("--judge outputs needs --interfaces")
 
     # allow list
     allowed = []
@@ -243,7 +293,7 @@ def main():
         clocks = {instances[flop][1].get(pin) for flop in flops for pin in design.flops[instances[flop][0]]["clock"]}
         root = {"name": port or display("/".join(design.drivers[named])), "nets": nets, "level": int(asserted[named] != 0),
                 "source": port or ", ".join(sorted(set().union(*(ports_of[flop] for flop in flops)))),
-                "clock": ", ".join(sorted(filter(None, clocks))) or "-", "flops": {}, "gates": {}, "other": set(),
+                "clock": ", ".join(sorted(filter(None, clocks))) or "-", "flops": {}, "gates": {}, "other": set(), "ports": set(),
                 "leaves": [net for net in nets if design.drivers[net][0] not in network]}
 
         # fan-out up to the next sequential cell
@@ -260,6 +310,7 @@ def main():
                     stack.extend(design.loads.get(net, []))
                     if net in design.netlist.outputs:
                         root["other"].add(f"port {net}")
+                        root["ports"].add(net)
             elif cell.ff and pin in design.flops[master]["data"]:
                 root["flops"][instance] = [False, False, True, False]
             elif cell.enable == pin:
@@ -272,6 +323,9 @@ def main():
         root["order"] = [name for name in design.order if name in reached or name in copies]
         roots.append(root)
     roots.sort(key=lambda root: (root["name"] in reset_ports, root["name"]))
+    if arguments.judge == "outputs":
+        judge_outputs(arguments, design, roots)
+        return
 
     # JUDGEMENT
     # Every reset is released and only the root judged is asserted, since a
