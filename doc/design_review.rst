@@ -169,19 +169,21 @@ runs the protocol and pipeline models and the reference model.
        middle of a handshake. The bridge can hang, repeat an access, or
        start one that no master made.
      - medium
-     - An access during or cut by a ``clk`` reset, up to its completing
-       edge, ends with ``apb_pready`` and ``apb_pslverr``. The APB side
-       reads the ``clk`` side's reset only through a two-flop synchronizer,
-       so no two of its flops can take the reset's asynchronous fall
-       differently, and the completion outputs also show a fall in the
-       completing cycle. The acknowledge synchronizer on the APB side
+     - An access during or cut by a ``clk`` reset ends with
+       ``apb_pready`` and ``apb_pslverr``. The APB side reads the ``clk``
+       side's reset only through a two-flop synchronizer, so no two of its
+       flops can take the reset's asynchronous fall differently.
+       ``apb_pslverr`` alone also shows a fall in the completing cycle, and
+       read data follows the synchronized copy, so that no fall changes two
+       APB outputs through logic. The acknowledge synchronizer on the APB side
        resets to busy, and the ``clk`` side returns to idle on an APB
        reset. The interface specification, section Resets, gives the
        outcomes.
      - ``test=reset_clk`` (accesses cut at every ``clk`` cycle of their
        last ``apb_pclk`` cycle), ``test=reset_apb``, ``make eco_apb_bench``
        (a split capture of the fall), ``make reset_capture`` (no flop takes
-       a reset as data without being reset by it)
+       a reset as data without being reset by it), ``make reset_outputs``
+       (no reset reaches two outputs of one interface through logic)
    * - R16
      - The first hash took the bank term from 2-bit pieces of the same key
        bits whose 8-bit pieces give the set, so the bank term followed from

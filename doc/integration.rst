@@ -10,15 +10,17 @@ fenced from 12.960 to 249.318 um in x and 78.705 to 172.530 um in y. The
 rest of the block, the four victim-queue register files included, is on the
 always-on ``VDD``. Both rails share ``VSS``.
 
-The delivered layout is a second change order, on release 1.2's routed
-layout: it makes the APB bridge read the ``clk`` side's reset through a
-synchronizer and end an access that ``rst_n`` cuts with an error (interface
-specification, section Resets). Release 1.2 is itself a change order on
-release 1.1's routed layout, which added the ``CONFIG`` register (section
-Broadcast override). Both keep the ports, pins, outline, bumps, placement
-and clock tree. The delivered layout is built in build/eco_apb/pnr, and the
-hand-off views in handoff/ are written from it. The sections Changes since
-release 1.2 and Changes since release 1.1 list what changed for the chip.
+The delivered layout carries two change orders of the APB bridge on
+release 1.2's routed layout. The first makes the bridge read the ``clk``
+side's reset through a synchronizer and end an access that ``rst_n`` cuts
+with an error. The second lets each reset reach the APB master through
+one output only (interface specification, section Resets). Release 1.2 is
+itself a change order on release 1.1's routed layout, which added the
+``CONFIG`` register (section Broadcast override). All keep the ports,
+pins, outline, bumps, placement and clock tree. The delivered layout is
+built in build/eco_outputs/pnr, and the hand-off views in handoff/ are
+written from it. The sections Changes since release 1.2 and Changes since
+release 1.1 list what changed for the chip.
 The other sections describe the routed layout of release 1.1 in build/pnr,
 whose DEF has the SHA-256
 45dff58d7be94220aff3baa10b35aac4b321c3b39a4cacd20cf2d835deb922f7. A clean
@@ -30,31 +32,36 @@ gave it, and the runs are listed at the end.
 Changes since release 1.2
 -------------------------
 
-The change touches the APB bridge alone. For the chip:
+The changes touch the APB bridge alone. For the chip:
 
-- APB behaviour. An access that ``rst_n`` interrupts, up to its completing
-  edge, ends with ``apb_pslverr`` and read data 0, and an access whose
-  access phase begins before the fourth rising edge of ``apb_pclk`` after
-  ``rst_n``'s release ends the same way, or may be served where
-  ``apb_presetn`` was released in the same ``apb_pclk`` cycle or later
-  (section Resets below, and the interface specification). Accesses away from a ``clk`` reset are served
-  as before.
+- APB behaviour. An access that ``rst_n`` interrupts ends with
+  ``apb_pslverr``. Its read data is 0 where ``rst_n`` fell more than two
+  ``apb_pclk`` cycles before the completing edge, and is not defined in
+  the last two cycles, except that a read whose ``apb_pready`` was already
+  high returns its normal data. An access whose access phase begins before
+  the fourth rising edge of ``apb_pclk`` after ``rst_n``'s release ends
+  with an error, or may be served where ``apb_presetn`` was released in the
+  same ``apb_pclk`` cycle or later. ``apb_pslverr`` no longer falls with
+  ``apb_presetn`` but at the next ``apb_pclk`` edge. Section Resets below
+  and the interface specification give the rules. Accesses away from a
+  reset are served as before.
 - Pins, outline and bumps. None moved: the hand-off LEF equals release
   1.1's byte for byte.
 - Test. Two flops join the ``apb_pclk`` chain 8, which grows from 58 to 60
   flops, in the middle of the chain. Its polarity at ``scan_out[8]`` is
   kept, but test patterns must be written again from
-  build/eco_apb/pnr/scan_chains.tsv.
+  build/eco_outputs/pnr/scan_chains.tsv.
 - Timing arcs. Against release 1.2's models, at zero slew and 4 fF (``make
-  eco_apb_views_delta``, table runs/views_delta_apb.tsv): the late
-  clock-to-output arcs of ``apb_prdata`` grow by up to 331 ps at SS
-  (213 ps at TT, 149 ps at FF) and those of ``apb_pslverr`` by up to
-  216 ps, through the gate that shows the ``clk`` side's reset, which
-  leaves them near 530 ps against the 4.5 ns budget of the APB outputs;
-  the early arcs of ``apb_prdata`` fall by up to 46 ps at SS;
-  ``apb_pready`` leaves up to 21 ps later and ``scan_out[8]`` up to 9 ps
-  later; two setup arcs of ``scan_in[3]`` move by up to 1.9 ps. Every
-  other arc of the six models moved by 1 ps or less.
+  eco_outputs_views_delta``, table runs/views_delta_outputs.tsv): the late
+  clock-to-output arcs of ``apb_prdata`` grow by up to 240 ps at SS
+  (151 ps at TT, 103 ps at FF), through the buffer that carries the
+  synchronized copy to the 32 read data gates, and those of
+  ``apb_pslverr`` by up to 89 ps, which leaves them at most 458 ps against
+  the 4.5 ns budget of the APB outputs; the early arcs of ``apb_prdata``
+  move by -46 to +36 ps at SS; ``apb_pready`` leaves up to 13 ps later
+  and ``scan_out[8]`` up to 9 ps later; two setup arcs of ``scan_in[3]``
+  and one of ``scan_in[8]`` move by up to 1.9 ps. Every other arc of the
+  six models moved by 1 ps or less.
 - Power and IR. Two flops and 39 gates are added, one repair buffer
   besides, and one gate removed, in a block of 77,256 logic cells. The
   figures are given in the README's targets table.
@@ -827,11 +834,16 @@ Note that the synchronized ``rst_n`` also gates ``fill_ready``,
 without a clock edge. A glitch on ``rst_n`` therefore drops requests and
 messages in flight, and the chip must supply it glitch-free. The ports take
 transfers again from the first rising edge at which the synchronized reset
-is high, two edges after release. The APB completion outputs behave the
-same way: in a completing cycle ``apb_pslverr`` rises and ``apb_prdata``
-falls to 0 as soon as ``rst_n`` falls, so a fall that meets the master's
-sampling edge can leave it with a mix of both answers, and software must
-treat every access near a ``clk`` reset as failed. In ``test_mode`` each
+is high, two edges after release. On the APB side each reset reaches the
+master through one output without a clock edge: ``apb_pslverr`` rises as
+soon as ``rst_n`` falls in a completing cycle, and ``apb_pready`` falls as
+soon as ``apb_presetn`` does, while ``apb_prdata`` changes only after
+``apb_pclk`` edges. A fall of ``rst_n`` reaches ``apb_pslverr`` 306 to
+389 ps later at SS with the sign-off derate (``make
+eco_outputs_reset_arcs``), so a fall that meets the master's sampling edge
+gives it either the normal answer or an error, never a mix. On the other
+interfaces ``rst_n`` changes ``fill_ready``, ``inv_ready`` and
+``eg_valid`` alone. In ``test_mode`` each
 synchronizer is bypassed by one kit cell (``AO22x1_ASAP7_75t_R``) and the
 pins drive the domains directly. The region reset is internal and needs
 nothing from the chip. The rules for an APB access that meets a reset are
@@ -1004,7 +1016,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views for chip assembly into build/handoff/
-from the routed database of the delivered layout in build/eco_apb/pnr,
+from the routed database of the delivered layout in build/eco_outputs/pnr,
 and ``make check_views`` holds them to that layout (``HANDOFF_FROM=pnr``
 runs both on release 1.1's layout). The LEF and the Liberty models are
 committed under handoff/, and sign-off's rebuilt check compares them with

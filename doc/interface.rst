@@ -477,17 +477,27 @@ reset is released.
        complete once the invalidate-all that follows the reset has
        completed.
    * - ``apb_presetn`` low
-     - ``apb_pready`` and ``apb_pslverr`` low. The access in progress ends
-       without a response. A write whose transfer to the ``clk`` side had
-       already begun may or may not take effect. No ``clk`` register
-       changes otherwise, and no access is started by the reset itself.
+     - ``apb_pready`` falls at once, without waiting for a clock edge, and
+       ``apb_pslverr`` is low from the next rising edge of ``apb_pclk``.
+       The access in progress ends without a response. A write whose
+       transfer to the ``clk`` side had already begun may or may not take
+       effect. No ``clk`` register changes otherwise, and no access is
+       started by the reset itself.
    * - ``apb_presetn`` released
      - a new access may start in the next cycle; it waits (``apb_pready``
        low) until the bridge of the previous access has returned to idle
-   * - APB access while ``rst_n`` is low, or interrupted by it at any time
-       up to its completing edge
+   * - APB access while ``rst_n`` is low, or interrupted by it more than
+       two ``apb_pclk`` cycles before its completing edge
      - ends with ``apb_pready`` and ``apb_pslverr`` high; reads return 0; a
        write may or may not have taken effect if ``rst_n`` fell during it
+   * - APB access interrupted by ``rst_n`` in the last two ``apb_pclk``
+       cycles before its completing edge
+     - ends with ``apb_pready`` and ``apb_pslverr`` high. The read data is
+       not defined, except that a read whose ``apb_pready`` was already high
+       when ``rst_n`` fell returns its normal data. A fall less than the
+       output delay of ``apb_pslverr`` before the completing edge can leave
+       the access answered normally. A write may or may not have taken
+       effect.
    * - APB access after ``rst_n`` is released
      - one whose access phase begins before the fourth rising edge of
        ``apb_pclk`` after the release ends as while ``rst_n`` is low, or,

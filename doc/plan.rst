@@ -558,10 +558,18 @@ Resets
 - Because a synchronized reset asserts without a clock edge, a flop takes it
   as data only if the same reset also resets that flop; otherwise two flops
   can catch the fall at different edges. The APB side therefore reads the
-  ``clk`` side's reset through a further two-flop synchronizer, and its
-  completion outputs take the unsynchronized view as well, so that a fall in
+  ``clk`` side's reset through a further two-flop synchronizer, and
+  ``apb_pslverr`` takes the unsynchronized view as well, so that a fall in
   the completing cycle still ends the access with an error. ``make
   reset_capture`` checks the rule on the synthesized netlist.
+- A reset reaches at most one output of each interface through logic,
+  because outputs that one asynchronous fall changes through paths of their
+  own settle at different moments and can be sampled half changed. Of the
+  APB outputs, ``apb_pslverr`` alone shows ``rst_n`` and ``apb_pready``
+  alone shows ``apb_presetn``. ``apb_prdata`` follows the synchronized copy
+  of the ``clk`` side's reset, so it changes only at ``apb_pclk`` edges.
+  ``make reset_outputs`` checks the rule on the synthesized netlist, and
+  ``make reset_outputs_routed`` on the routed one.
 - The region has a separate synchronous reset from the sequencer. It is
   asserted while the region clock is stopped and for at least two region
   clock cycles after the clock starts.

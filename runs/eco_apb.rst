@@ -1,6 +1,11 @@
 Change order of the APB bridge's clk reset
 ==========================================
 
+A further change order now stands on this layout (runs/eco_outputs.rst).
+The targets ``make eco_apb_views_delta`` and ``make eco_apb_power`` named
+below, and the sign-off configuration that judged this layout, are those
+of commit 1dcd5c6.
+
 Two faults of release 1.2's APB bridge had one cause. ``dia_apb`` took
 ``clk_side_reset_n_pclk``, the view of ``rst_n`` on ``apb_pclk``, as data
 in ``apb_state``, ``req``, ``prdata_q``, ``pready_q`` and ``pslverr_q``,

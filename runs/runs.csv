@@ -30,3 +30,4 @@ gated_final_first,37e7e1c,6_final,66.9,0.0,9.8,0,3,12235.3
 gated_final,635ecdb,6_final,66.6,0.0,15.6,0,0,12383.5
 release_1.1,39dceef,6_final,66.6,0.0,15.6,0,0,12383.5
 eco_apb,a9ee6bc,6_final,66.6,0.0,15.4,n/a,0,12391.1
+eco_outputs,42fe287,6_final,66.6,0.0,15.4,n/a,0,12391.1

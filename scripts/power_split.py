@@ -24,8 +24,8 @@ UNITS = [
     ("tracker", "u_tracker", r"u_tracker\."),
     ("egress", "u_egress", r"u_egress\."),
     ("power_seq", "u_pwr_seq", r"u_pwr_seq\."),
-    ("apb", "u_apb, and the gates of the APB change order (eco_prdata_*, eco_pslverr, eco_clk_side_*, eco_apb_reset_*)",
-     r"(u_apb\.|eco_(prdata_\d+|pslverr|clk_side_\w+|apb_reset_\w+)$)"),
+    ("apb", "u_apb, and the gates of the APB change orders (eco_prdata_*, eco_pslverr*, eco_clk_side_*, eco_apb_reset_*)",
+     r"(u_apb\.|eco_(prdata_\d+|pslverr(_error)?|clk_side_\w+|apb_reset_\w+)$)"),
     ("clamps", "u_clamp", r"u_clamp\."),
     ("synchronizers", "u_rst_sync*, u_sleep_sync", r"u_(rst_sync\w*|sleep_sync)\."),
     ("region_clock_gate", "u_region_clock_gate", r"u_region_clock_gate\."),
@@ -168,8 +168,8 @@ def sha256(path):
 
 # The change order of release 1.2 names its cone copies eco_ and the name of
 # the cell they stand for, so they count in that cell's row. The APB change
-# order's gates have names of their own.
-ECO_COPY = re.compile(r"^eco_(?!branch_\d+$|prdata_\d+$|pslverr$|clk_side_|apb_reset_)")
+# orders' gates have names of their own.
+ECO_COPY = re.compile(r"^eco_(?!branch_\d+$|prdata_\d+$|pslverr(_error)?$|clk_side_|apb_reset_)")
 
 
 def unit_of(name, cell):
