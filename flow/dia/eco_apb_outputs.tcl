@@ -93,19 +93,23 @@ $new_gate setPlacementStatus PLACED
 puts "eco: $gated read data gates on [$running_n getName], apb_pslverr from [$new_gate getName]"
 
 # LEGALIZATION
-# Only the new gate may move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ne $new_gate && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the cells given may move.
+proc legalize {movable} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {$inst ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  fence_new_cells_and_clocks
+  detailed_placement -max_displacement $::detail_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-fence_new_cells_and_clocks
-detailed_placement -max_displacement $detail_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+
+legalize [list $new_gate]
 write_db $build_dir/7_apb_outputs.odb
 write_def $build_dir/7_apb_outputs.def
 
@@ -188,18 +192,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: repair after routing: [llength $repaired] cells new or resized"
 if {[llength $repaired] > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $repaired && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  fence_new_cells_and_clocks
-  detailed_placement -max_displacement $detail_max_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $repaired
   foreach inst $repaired {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
