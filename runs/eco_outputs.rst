@@ -260,12 +260,51 @@ gate. Every row equals the APB bridge change's (runs/power_apb.tsv) to
 0.1 uW: 61.68, 65.28 and 58.04 mW at peak, sustained and idle, of which
 19.68, 23.28 and 16.04 mW the block's own.
 
+Rebuild
+-------
+
+``make ci`` passed 12 of 12 in a fresh clone of commit 6cd0d21 with an
+empty HOME (11.5 minutes), with ``reset_outputs`` and its bad run among
+the checks. A fresh clone of commit 0137d5b with an empty build folder ran
+``make synth`` and ``make eco_outputs_layout`` (43 minutes at 6 router
+threads). The first attempt, without ``make synth``, stopped at release
+1.1's floorplan stamp. The routed netlists and DEFs equal the development
+build's byte for byte:
+
+.. code-block:: text
+
+   build/pnr/6_final.v            91f19381...   build/pnr/6_final.def          45dff58d...
+   build/eco/pnr/6_final.v        69dbb5fc...   build/eco/pnr/6_final.def      cb0e4f53...
+   build/eco_apb/pnr/6_final.v    25dc1891...   build/eco_apb/pnr/6_final.def  c4b3e335...
+   build/eco_outputs/pnr/6_final.v 503ea1eb...  build/eco_outputs/pnr/6_final.def 0db16d04...
+
+``make eco_handoff`` there wrote LEF and Liberty views equal to the
+committed ones. The three parts of ``make signoff`` then ran side by side
+in that clone, the sign-off command directly with ``--release`` on both
+configurations and ``make eco_own_scripts DRC_STANDIN_JOBS=6``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dia_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   figures: bench_ops_per_kcycle=1500 synth_cells=62452 die_area_um2=45817 core_area_um2=43948 cell_area_um2=12391 wire_length_um=7.313e+05 power_mw=62.545 period_ns=1.111 setup_slack_ns=0.081657 hold_slack_ns=0.015237 timed_endpoints=1.0674e+05 exceptions=26 excepted_endpoints=600 max_delays_ns=1.111
+   OWN SCRIPTS PASS: 12 of 12
+
+The lock check found no lock beside the clone, which sits outside the
+project's folder. On release 1.1's layout the first call of the command
+on ``signoff/dia.toml`` failed its drc and lvs checks for a missing
+build/pnr/6_final.gds, which ``make signoff_run`` builds before it and
+the direct call did not. After ``make build/pnr/6_final.gds`` the run gave
+``SIGNOFF PASS dia: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults``.
+
 Not run, and open
 -----------------
 
 - ``make signoff`` did not run as one command; its three parts ran side
-  by side on one build folder. No fresh clone has rebuilt this layout yet
-  @@REBUILD@@.
+  by side on one build folder, and again in the fresh clone below.
+- In an empty build folder ``make eco_outputs_layout`` stops at release
+  1.1's floorplan stamp unless ``make synth`` ran first, as ``make
+  eco_apb_layout`` does; the first fresh-clone rebuild stopped there.
 - No bench drops ``apb_presetn`` while ``apb_pready`` is high, so the new
   order of the two APB outputs under that reset rests on ``make
   reset_outputs``.
